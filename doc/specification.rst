@@ -1,0 +1,400 @@
+Yaqui-DDS specification
+=======================
+
+Yaqui-DDS is one drive channel of a silicon spin-qubit controller. It synthesizes up to 16 electron-spin-resonance tones and sums them into one complex stream of 16-bit samples, one sample a clock cycle, for an external I/Q upconverter. Each tone is a phase accumulator with a Stark-shift frequency correction taken from a gate-voltage sample, a sine and cosine generator, and a chirped envelope played from an SRAM table. The block is a flat hard macro on ASAP7, closed at 941 ps (1.0625 GHz). Ports, command words and ordering rules are given in the interface description (``doc/interface.rst``); this document gives the structure, the arithmetic, the timing and the physical plan.
+
+Clocking and modes
+------------------
+
+There is one clock, ``clk``, taken from the DAC clock. Every port is synchronous to it, so the block has no clock-domain crossing. The gate-voltage samples are captured without a synchronizer because they must land in a known cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock period
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - 941 ps
+     - 0
+     - 0
+     - mission and at-speed capture
+   * - ``shift``
+     - 10 ns
+     - 1
+     - 1
+     - scan shift at 100 MHz
+
+Every register is clocked by the rising edge of ``clk``, either directly or through one of the clock gates. The clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the wrapper ``yd_clock_gate``, with their test enable on ``scan_en``.
+
+Reset
+-----
+
+``rst_n`` is asserted low asynchronously and released synchronously inside the block. It passes through four register stages before it reaches the units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Purpose
+   * - synchronizer (``yd_reset_sync``)
+     - two ``DFFASRHQNx1_ASAP7_75t_L``, cleared by ``rst_n``
+     - asserts at once, releases on a clock edge
+   * - reset pipeline
+     - two flops without asynchronous reset
+     - resolves the assertion edge, which is asynchronous to ``clk``
+   * - region register
+     - one flop in each unit
+     - local copy that every synchronous reset of the unit uses
+
+The synchronizer output is the port reset. ``cmd_ready``, ``dac_valid``, ``gate_active`` and ``gate_frame`` are each ANDed with it after their port register, so they fall as soon as ``rst_n`` falls, even with the clock stopped. Every other register of the block has a synchronous reset from its region register. The two flops of the reset pipeline keep the asynchronous edge of the synchronizer away from the region registers, so every region enters and leaves reset on the same clock edge, and an SRAM write that is in progress completes or is dropped as a whole.
+
+In ``shift`` mode ``test_mode`` selects ``rst_n`` itself as the reset of every region, so the tester controls reset, and the reset pipeline and region registers are bypassed.
+
+Every clock-gate enable is ORed with its region's reset, so every register behind a gate sees an edge while reset is asserted.
+
+Reset values. Every register resets to zero except the gain registers, which reset to 1.0 (``0x4000``). The tone context is therefore cleared by reset (every tone idle, with frequency, amplitude and Stark coefficients zero). The envelope SRAMs are not reset and must be loaded after power-up.
+
+Reset timing. Let E1 be the first rising edge of ``clk`` at which ``rst_n`` is sampled high. The synchronizer releases at E2, the reset pipeline at E3 and E4, and the region registers at E5. The cycle after E5 is cycle 0, the first cycle after reset, in which the slot counter is 0. Cycle numbers in this document and in the interface description count from it.
+
+Minimum reset length. ``rst_n`` must stay low for at least 8 rising edges of ``clk``. Counting from the fall of ``rst_n``: the first edge may be lost to metastability in the reset pipeline, the reset then needs two edges through the pipeline, one into the region registers, one more through every clock gate (whose enable is latched while the clock is low), and the remaining edges are margin. One clearing edge is enough for every pipeline, because every register of the datapath resets.
+
+Units
+-----
+
+``LANES`` is 4. A frame is 4 cycles, one slot a cycle. Tone ``t`` (0 to 15) is processed by lane ``t % 4`` in slot ``t / 4``, so each tone produces one sample every frame, 265.6 MS/s. The plan accepts 2 to 4 lanes, but at 2 lanes a frame is 8 cycles and the block misses the tone rate, one output sample a cycle and the latency bound, so 4 is the only conforming build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - top
+     - ``yaqui_dds``
+     - wiring, reset synchronizer and pipeline, region registers, slot counter
+   * - gate front end
+     - ``yd_gate_io``
+     - gate-sample input register, one rebroadcast register per lane, drive-active flags and frame marker
+   * - lane (x4)
+     - ``yd_lane``
+     - Stark correction, phase update, envelope read, sine and cosine, scaling
+   * - envelope SRAM (x4)
+     - ``yd_env_ram``
+     - wrapper of ``fakeram_256x64``, 512 points of 32 bits, two to a word
+   * - tone-context file
+     - ``yd_context_rf``
+     - 16 entries of 112 flops, four lane ports, one command write port
+   * - summation
+     - ``yd_sum``
+     - complex adder tree, slot accumulator, I and Q gain
+   * - interpolators
+     - ``yd_hb1``, ``yd_hb2``
+     - polyphase half-band filters with CSD coefficients, output saturation
+   * - command unit
+     - ``yd_cmd``
+     - skid buffer, decoder, context writes, envelope writes, gain registers
+   * - wrappers
+     - ``yd_clock_gate``, ``yd_reset_sync``, ``yd_env_ram``
+     - the only places where kit cells and macros are instantiated
+   * - sine table
+     - ``yd_sincos_rom``
+     - generated by ``model/sincos.py``
+
+Tone context
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Format
+     - Written by
+   * - phase
+     - 28
+     - unsigned, wraps
+     - lane, command
+   * - envelope position
+     - 9
+     - unsigned point index
+     - lane, command
+   * - active
+     - 1
+     -
+     - lane, command
+   * - frequency
+     - 28
+     - phase step, wraps
+     - command
+   * - envelope end
+     - 9
+     - unsigned point index
+     - command
+   * - amplitude
+     - 12
+     - unsigned Q0.12
+     - command
+   * - Stark linear coefficient
+     - 11
+     - signed
+     - command
+   * - Stark quadratic coefficient
+     - 11
+     - signed
+     - command
+   * - gate channel
+     - 3
+     - unsigned
+     - command
+
+The entry totals 112 bits. Lane port ``k`` reads and writes only entries ``k``, ``k+4``, ``k+8`` and ``k+12``, because the schedule is fixed. Its read mux is therefore 4:1, selected by the slot counter, and only the command port reaches all 16 entries. In each cycle the lane reads the entry of slot ``s`` at stage L0 and writes phase, envelope position and active back at the end of stage L3, three cycles later. The same entry is read again one cycle after that write, so the loop closes with no bypass.
+
+Each entry has two clock gates: one for the dynamic fields (phase, position, active), enabled in the entry's write-back cycle, and one for the static fields, enabled when the command unit writes the entry. The file has 1,792 flops behind 32 gates.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+A tone's sample is read at L0 in cycle ``n`` and leaves the lane in the output register loaded at the end of L8, so it is at the lane output in cycle ``n+9``. Below, ``v`` is the tone's gate sample, ``E`` the envelope amplitude and ``F`` the envelope frequency offset of the point at the tone's position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - L0
+     - 4:1 context read into the lane input register
+   * - L1
+     - SRAM read of word ``position >> 1`` (chip enable only for an active tone), gate-channel select from the lane's rebroadcast register, ``q = (v * v + 1024) >> 11``
+   * - L2
+     - SRAM word out, half selected by ``position[0]`` and replaced by zero for an inactive tone; ``c1 * v`` and ``c2 * q``
+   * - L3
+     - new phase, position advance and end test, write-back; ``amplitude * E``
+   * - L4
+     - octant fold and table lookup; ``AE = (amplitude * E + 2048) >> 12``
+   * - L5
+     - slope products of the first-order correction
+   * - L6
+     - corrected sine and cosine, unfolded to the full circle
+   * - L7
+     - ``AE * cos`` and ``AE * sin``, split into partial products
+   * - L8
+     - rounding to Q1.11; output register, zero for an inactive tone
+
+Phase update, at L3, modulo ``2**28``::
+
+    phase' = phase + frequency + (sext(F) << 8) + c1 * v + c2 * q
+
+``F`` is signed 16-bit, ``c1`` and ``c2`` signed 11-bit, ``v`` signed 12-bit (Q1.11) and ``q`` unsigned 12-bit (0 to 2048). Each of the two Stark terms can move the tone by up to 2.07 MHz and the envelope offset by up to 8.3 MHz. An inactive tone's envelope word is zero, so its phase advances by frequency plus correction only and stays continuous between pulses.
+
+Position and end, at L3. For an active tone at position ``p`` with end ``e``: if ``p == e`` the tone becomes inactive and the position stays ``e``; otherwise the position becomes ``(p + 1) mod 512``. An inactive tone keeps its position. A pulse started at point ``a`` therefore plays points ``a`` to ``e`` in order, wrapping from 511 to 0 where ``e < a``, in ``((e - a) mod 512) + 1`` samples, so every pulse ends within 512 samples.
+
+Sine and cosine. The top 14 bits of the new phase, ``theta``, stand for the angle ``2*pi*(theta + 0.5)/2**14``. The octant is ``theta[13:11]``; the remaining 11 bits ``r`` are inverted in odd octants, which reflects the angle about the octant's centre exactly because of the half-step offset. ``r[10:5]`` selects one of 64 table entries ``S`` and ``C`` (sine and cosine of the bin centre, times 32767, rounded), and ``r[4:0] = f`` gives the distance from the bin centre ``d = 2f - 31`` in half steps. With ``k = d * 201`` (201 is pi/16384 in units of 2**-20)::
+
+    s = S + round(C * k, 20)
+    c = C - round(S * k, 20)
+
+and the octant maps ``(s, c)`` to ``(sin, cos)`` as (s, c), (c, s), (c, -s), (s, -c), (-s, -c), (-c, -s), (-c, s), (-s, c) for octants 0 to 7. ``round(x, n)`` is rounding to nearest with ties away from zero, ``(x + 2**(n-1)) >> n`` for ``x >= 0`` and ``-((-x + 2**(n-1)) >> n)`` otherwise. The results are Q1.15 and never exceed 32767 in magnitude, which ``model/sincos.py`` checks over all 16,384 phases; the worst error against the exact sine is 1.5 LSB of Q1.15.
+
+Scaling. ``AE`` is unsigned Q0.16 (at most 65,519), and the tone sample is::
+
+    I = round(AE * cos, 20)
+    Q = round(AE * sin, 20)
+
+in Q1.11, with magnitude at most 2047. The sample is zero if the tone was inactive at its L0 read. The sample of the end point is still played.
+
+Envelope SRAMs
+~~~~~~~~~~~~~~
+
+Each lane has one ``fakeram_256x64`` behind ``yd_env_ram``. Point ``i`` lies in word ``i >> 1``, in bits 31 to 0 for even ``i`` and 63 to 32 for odd ``i``. A point holds the amplitude ``E`` (unsigned Q0.16) in its upper 16 bits and the frequency offset ``F`` (signed) in its lower 16. All four SRAMs hold the same table, so each lane reads its own copy. Because the macro has no write mask, a point write reads the word and writes it back one cycle later with the addressed half replaced (interface description, envelope point write). The macro drives unknown data after a cycle with ``ce_in`` low, which is why an inactive tone's word is replaced by zero at L2.
+
+Summation and gain
+~~~~~~~~~~~~~~~~~~
+
+The adder tree adds the four lane outputs of a cycle (14 bits) and the slot accumulator adds the four cycles of a frame. The sum of 16 Q1.11 samples lies in -32768 to 32752, so it fits 16 bits exactly and is read as Q1.15 (a single full-scale tone is 1/16 of full scale). The I and Q gains are signed Q2.14::
+
+    x = round(sum * gain, 14)
+
+which is 18 bits signed, at most 65,536 in magnitude.
+
+Interpolation
+~~~~~~~~~~~~~
+
+Two half-band interpolators raise the rate from one sample a frame to one sample a cycle. Both are polyphase: the even output phase is an FIR filter with symmetric taps, the odd output phase is the input delayed, and the zero-stuffed inputs are never computed. Interpolator ``j`` with parameter ``K`` has ``4K+3`` taps; its even-phase taps are ``g[0], g[2], ..., g[4K+2]`` with ``g[2i] = b[K-i]`` for ``i <= K`` and ``g[2i] = b[i-K-1]`` above, and its centre tap is 1::
+
+    y[2m]   = round(sum over i = 0 .. 2K+1 of g[2i] * x[m-i], 11)
+    y[2m+1] = x[m-K]
+
+Tap counts follow from the tones' band. The tones lie within 30% of the tone rate of the carrier (plus or minus 79.7 MHz), and each image must be at least 60 dB below its tone, so that a tone's image drives another qubit with at most 1/1000 of its Rabi frequency, a rotation error near 1e-6. For the first filter the passband is 0.3 of its output Nyquist band and the images begin at 0.7; for the second they are 0.15 and 0.85. Minimax coefficients rounded to 11 fractional bits and written in canonical signed digits (Implementation of Digital FIR Filter, section 6.4, SOPOT and CSD coefficient representation) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Filter
+     - K
+     - Taps
+     - b (units of 2**-11)
+     - CSD digits
+     - Image rejection
+   * - ``yd_hb1``
+     - 4
+     - 19
+     - 1269, -339, 128, -42, 9
+     - 5, 5, 1, 3, 2
+     - 65.7 dB
+   * - ``yd_hb2``
+     - 2
+     - 11
+     - 1213, -221, 32
+     - 5, 4, 1
+     - 74.0 dB
+
+The figures are those printed by ``model/halfband.py``, which also writes the CSD functions in ``rtl/yd_hb_csd_pkg.sv``. The passband ripple of each filter equals its image rejection, under 0.01 dB. Each even branch pre-adds the two inputs that share a coefficient, so the first filter has five coefficient multipliers a rail and the second three.
+
+Word widths. ``yd_hb1`` takes the 18-bit gained samples and gives 18-bit samples (the even branch's gain is at most 1.74, so the output stays under 114,100). ``yd_hb2`` computes in 19 bits (at most 163,200), and the output is saturated to 16 bits, -32768 to 32767, as Q1.15. The sequence ``out[p]`` of saturated second-filter outputs is the DAC stream.
+
+Pipeline timing
+---------------
+
+Times are cycles after reset. Frame ``m`` is the frame whose L0 reads take place in cycles ``4m`` to ``4m+3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle in which the result is held in a register
+   * - lane outputs of slot ``s`` of frame ``m``
+     - ``4m+s+9``
+   * - adder tree of slot ``s``
+     - ``4m+s+10``
+   * - frame sum (slot accumulator complete)
+     - ``4m+14``
+   * - gained sample ``x1[m]``
+     - ``4m+16``
+   * - ``out[4m+r]`` on ``dac_data``, ``r`` = 0 to 3
+     - ``4m+24+r``
+
+The gain of frame ``m`` is the gain register's value in cycle ``4m+14``. ``dac_valid`` is high from cycle 24, when ``out[0]`` is on the port, and stays high. Before that ``dac_data`` is zero. The interpolators' delay lines start at zero after reset, so ``out[p]`` is defined for every ``p >= 0``.
+
+Latency
+~~~~~~~
+
+A gate sample at the pins in cycle ``g`` (with ``gate_valid`` high) is in the input register in cycle ``g+1`` and in the rebroadcast registers in cycle ``g+2``. It is used by every tone whose L1 stage falls in cycle ``g+2`` or later before the next sample arrives, that is by the tones read at L0 from cycle ``g+1`` on. Such a tone, read in cycle ``n = 4m+s``, first changes ``out[4m]`` in cycle ``4m+24``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - input register and rebroadcast
+     - 2
+   * - lane L1 to L3
+     - 3
+   * - lane L4 to L8
+     - 5
+   * - adder tree and slot accumulator
+     - 2
+   * - gain
+     - 2
+   * - two half-band filters
+     - 6
+   * - saturation and output register
+     - 2
+   * - fixed pipeline
+     - 22
+   * - wait for the tone's slot and for the frame to complete, at most
+     - 6
+   * - total, at most
+     - 28
+
+The limit is 32 cycles. The worst case is a sample that arrives just after the slot-0 read of a frame and is first used by a slot-0 tone of the next frame. The path to ``out[4m]`` passes the outer taps of both filters (9/2048 times 32/2048), so the bench measures the figure with a stimulus large enough to change that sample; a small stimulus first shows at ``out[4m+4]``, four cycles later, and a tone's image-free response through the centre taps follows later still.
+
+Drive-active flags and frame marker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``gate_active[t]`` is aligned to ``dac_data``: it is high in every cycle whose ``dac_data`` sample can contain a contribution from an active sample of tone ``t``, filter tail included. A sample of frame ``m`` reaches ``out[4m]`` to ``out[4m+46]`` (``8K1 + 4K2 + 6`` samples after the first), which lie in the 12 output frames ``m`` to ``m+11``. So ``gate_active[t]`` is high in cycle ``T`` exactly when tone ``t`` was active at its L0 read in some frame ``m`` with ``4m+24 <= T <= 4m+71``. The flag rises with the tone's first sample on ``dac_data`` and falls 48 cycles after the first output sample of the tone's last active frame, so the gate-pulse generator must not move a gate voltage that a driven qubit sees while the flag is high.
+
+``gate_frame`` is high in every cycle ``g`` with ``g mod 4 = 3``, from cycle 3 on. A sample that is on ``gate_sample`` from cycle ``g`` to ``g+3`` with ``gate_valid`` high is used by all 16 tones of frame ``(g+1)/4``, whose first output sample is on ``dac_data`` in cycle ``g+25``.
+
+Clock gating
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable (ORed with the region reset)
+   * - context dynamic fields, one an entry
+     - phase, position, active of the entry
+     - the entry's write-back cycle
+   * - context static fields, one an entry
+     - frequency, end, amplitude, Stark coefficients, channel
+     - command write to the entry
+   * - filter and gain stages
+     - registers that change once a frame or every other cycle
+     - the stage's load cycle
+
+Scan
+----
+
+Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low; the flow replaces every flop with an ``SDFH`` scan flop and stitches the chains by location after placement. The synchronizer flops have an asynchronous clear and stay out of the chains, and no chain ends on the synchronizer's first stage. ``scan_en`` is the shift enable and the clock gates' test enable.
+
+Floorplan
+---------
+
+The core is a 2:1 rectangle at 52% starting utilization. The data flows from the west edge through the lanes to the centre and out of the east edge, and the plan is mirrored about the north-south centre line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - west strip, at least 16 um
+     - along the west edge
+     - gate input registers, flag and frame registers
+   * - SRAM columns
+     - one column in each half, one SRAM flush with the north core edge and one with the south
+     - west pair mirrored so that pins face east, east pair unmirrored so that pins face west
+   * - lanes
+     - between each SRAM column and the context banks
+     - lanes 0 and 1 west, 2 and 3 east, each beside its SRAM
+   * - context banks
+     - the four quadrants of the centre
+     - the four entries of each lane, beside that lane
+   * - centre spine
+     - middle of the die
+     - command unit under the north pins, adder tree and slot accumulator to the south
+   * - east strip, at least 16 um
+     - along the east edge
+     - gain, interpolators, output registers
+
+Each region is sized from its own synthesized cell area at no more than 60% local density. The gap between the two SRAMs of a column has a placement blockage and serves as a routing channel. The SRAMs block M1 to M4 only, so wires cross them on M5 and above.
+
+Power grid
+----------
+
+Signals route on M1 to M7, and M8 and M9 carry power. The core grid has M1 and M2 rails and an M8 and M9 mesh joined by via stacks, and each SRAM gets M5 straps over its M4 supply pins. The block is fed at its boundary, where the controller's grid joins the M8 and M9 straps, and the 2.5% static drop limit of each rail is judged from those feed points. The analysis adds the specification's 1.8 mW for each SRAM to the power that the macro's Liberty gives (about 3 mW from its clock energy), so the grid is sized for about 4.8 mW an SRAM.
+
+Sign-off names
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - level and top module
+     - ``yaqui_dds``, one flat level
+   * - clock
+     - ``clk``
+   * - modes
+     - ``func`` first, then ``shift``
+   * - throughput figure
+     - ``FIGURE tone_samples_per_cycle``, 4.0 in the sustained 16-tone run
+   * - latency figure
+     - ``FIGURE gate_latency_cycles``, at most 32
