@@ -17,13 +17,27 @@
     "rtl/yaqui_dds.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "yaqui_dds_tb",
-    "files": ["tb/yaqui_dds_tb.sv"],
+    "files": [
+      "tb/yaqui_dds_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -31,17 +45,30 @@
       "+test=gate_steps",
       "+test=collisions",
       "+test=envelope",
-      "+test=idle_tones",
+      "+test=idle_tones +verilator+rand+reset+2",
       "+test=reset_mid",
-      "+test=reset_random",
+      "+test=reset_random +verilator+rand+reset+2",
       "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/yd_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
-  "goal": {"figure": "bench_max_gate_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_gate_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

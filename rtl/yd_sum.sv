@@ -1,0 +1,73 @@
+module yd_sum (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [1:0]       slot,
+  input  logic [3:0][11:0] lane_i,
+  input  logic [3:0][11:0] lane_q,
+  input  logic [15:0]      gain_i,
+  input  logic [15:0]      gain_q,
+  input  logic             scan_en,
+  output logic [17:0]      x_i,
+  output logic [17:0]      x_q
+);
+
+  logic [1:0][3:0][11:0] lane;
+  logic [1:0][15:0]      gain;
+  logic [1:0][17:0]      x;
+  logic                  x_clock;
+
+  assign lane = {lane_q, lane_i};
+  assign gain = {gain_q, gain_i};
+
+  // x1[m] is loaded at the end of cycle 4m+15 and held until 4m+19
+  yd_clock_gate x_gate (
+    .clk        (clk),
+    .enable     (slot == 2'd3 || rst),
+    .test_enable(scan_en),
+    .gated_clk  (x_clock)
+  );
+
+  for (genvar rail = 0; rail < 2; rail++) begin : g_rail
+    logic signed [13:0] tree;
+    logic signed [15:0] frame_sum;
+    logic               negative;
+    logic signed [20:0] half;
+    logic signed [21:0] product_high;
+    logic signed [20:0] product_middle;
+    logic signed [20:0] product_low;
+
+    // the sign of the product is known from the operands, so the rounding
+    // offset is added with the low partial product instead of after the sum
+    assign negative = frame_sum[15] ^ gain[rail][15];
+    assign half = negative ? 21'sd8191 : 21'sd8192;
+
+    // gain split into a signed top slice and two unsigned 5-bit slices
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        tree <= '0;
+        frame_sum <= '0;
+        product_high <= '0;
+        product_middle <= '0;
+        product_low <= '0;
+      end else begin
+        tree <= 14'($signed(lane[rail][0])) + 14'($signed(lane[rail][1])) + 14'($signed(lane[rail][2])) + 14'($signed(lane[rail][3]));
+        frame_sum <= (slot == 2'd2 ? 16'sd0 : frame_sum) + 16'(tree);
+        product_high <= frame_sum * $signed(gain[rail][15:10]);
+        product_middle <= frame_sum * $signed({1'b0, gain[rail][9:5]});
+        product_low <= frame_sum * $signed({1'b0, gain[rail][4:0]}) + half;
+      end
+    end
+
+    always_ff @(posedge x_clock) begin
+      if (rst) begin
+        x[rail] <= '0;
+      end else begin
+        x[rail] <= 18'(((27'(product_high) <<< 5) + 27'(product_middle) + 27'(product_low >>> 5)) >>> 9);
+      end
+    end
+  end
+
+  assign x_i = x[0];
+  assign x_q = x[1];
+
+endmodule

@@ -1,0 +1,860 @@
+"""Vector files of the testbench runs, from the reference model (python3 tests/gen_cases.py [run ...])."""
+
+import copy
+import math
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model.sincos import round_shift, sincos  # noqa: E402
+from model.yd_model import YaquiDDS  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+TONES = 16
+CHANNELS = 8
+POINTS = 512
+MASK28 = (1 << 28) - 1
+GAIN_MAX = 0x7FFF
+GAIN_MIN = 0x8000
+SLOT_ORDER = [lane + 4 * slot for lane in range(4) for slot in range(4)]
+
+
+# command words
+
+def compose(rng, opcode, tone, fields, used):
+    used |= 0xF << 60
+    value = opcode << 60 | fields
+    if tone is not None:
+        used |= 0xF << 56
+        value |= (tone & 0xF) << 56
+    return value | (rng.getrandbits(64) & ~used)
+
+
+def tone_freq(rng, tone, frequency):
+    return compose(rng, 0x1, tone, frequency & MASK28, MASK28)
+
+
+def tone_amp(rng, tone, amplitude):
+    return compose(rng, 0x2, tone, amplitude & 0xFFF, 0xFFF)
+
+
+def tone_stark(rng, tone, linear, quadratic, channel):
+    fields = (linear & 0x7FF) | (quadratic & 0x7FF) << 16 | (channel & 7) << 32
+    return compose(rng, 0x3, tone, fields, 0x7FF | 0x7FF << 16 | 7 << 32)
+
+
+def pulse_start(rng, tone, start, end, phase=None):
+    fields = (start & 0x1FF) | (end & 0x1FF) << 12
+    used = 0x1FF | 0x1FF << 12 | 1 << 23
+    if phase is not None:
+        fields |= 1 << 23 | (phase & MASK28) << 24
+        used |= MASK28 << 24
+    return compose(rng, 0x4, tone, fields, used)
+
+
+def pulse_stop(rng, tone):
+    return compose(rng, 0x5, tone, 0, 0)
+
+
+def env_point(rng, index, amplitude, offset):
+    fields = (index & 0x1FF) << 32 | (amplitude & 0xFFFF) << 16 | (offset & 0xFFFF)
+    return compose(rng, 0x6, None, fields, 0x1FF << 32 | 0xFFFFFFFF)
+
+
+def gain(rng, gain_i, gain_q):
+    return compose(rng, 0x7, None, (gain_i & 0xFFFF) | (gain_q & 0xFFFF) << 16, 0xFFFFFFFF)
+
+
+def unknown(rng, opcode, tone):
+    return opcode << 60 | (tone & 0xF) << 56 | rng.getrandbits(56)
+
+
+def writeback(tone, earliest):
+    # the write-back cycle of a tone is the one whose next slot is the tone's own
+    cycle = earliest
+    while (cycle + 1) % 4 != tone // 4:
+        cycle += 1
+    return cycle
+
+
+def pulse_end(start_cycle, start, end):
+    return start_cycle + 4 + 4 * ((end - start) % POINTS)
+
+
+def first_output(gate, tone):
+    # a gate sample at the pins in cycle "gate" is first used by the tone's read from gate+1 on
+    read = gate + 1 + (tone // 4 - (gate + 1)) % 4
+    return 4 * (read // 4) + 24
+
+
+def pack_gate(values):
+    word = 0
+    for channel, value in enumerate(values):
+        word |= (value & 0xFFF) << (12 * channel)
+    return word
+
+
+def chirp_segment(rng, first, length, peak=62000, sweep=30000):
+    points = {}
+    for k in range(length):
+        shape = math.sin(math.pi * (k + 0.5) / length)
+        amplitude = min(0xFFFF, int(peak * shape) + rng.randrange(2048))
+        offset = int(sweep * math.tanh(4.0 * (k - length / 2) / length)) + rng.randrange(-512, 512)
+        points[(first + k) % POINTS] = (amplitude, offset)
+    return points
+
+
+class Sequence:
+    """Inputs of one run, cycle by cycle, with the model's outputs for each cycle."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.model = YaquiDDS()
+        self.rows = []
+        self.base = 0
+        self.rst_n = 0
+        self.test_mode = 0
+        self.zero = None
+        self.queue = []
+        self.offered = None
+        self.slips = []
+        self.gate_pins = [0] * CHANNELS
+        self.gate_valid = 1
+        self.gate_update = None
+        self.window = False
+        self.step_mark = False
+        self.shadows = []
+
+    @property
+    def now(self):
+        return self.base + len(self.rows)
+
+    def cycle(self):
+        return None if self.zero is None else self.now - self.zero
+
+    # link
+
+    def send(self, *words):
+        for word in words:
+            self.queue.append((None, None, word))
+
+    def at(self, cycle, word):
+        # a word that transfers two cycles ahead is in the issue register in the target cycle
+        item = (cycle - 2, cycle, word)
+        position = len(self.queue)
+        while position > 0 and self.queue[position - 1][0] is not None and self.queue[position - 1][1] > cycle:
+            position -= 1
+        self.queue.insert(position, item)
+
+    def _offer(self):
+        if self.offered is not None or not self.queue:
+            return
+        due = self.queue[0][0]
+        cycle = self.cycle()
+        if due is not None and (cycle is None or cycle < due):
+            return
+        self.offered = self.queue.pop(0)
+
+    # one clock cycle
+
+    def step(self):
+        if self.gate_update is not None:
+            self.gate_update(self)
+        self._offer()
+        if self.offered is not None:
+            valid = 1
+            data = self.offered[2]
+        else:
+            valid = 0
+            data = self.rng.getrandbits(64)
+        sample = pack_gate(self.gate_pins)
+        out = self.model.step(rst_n=self.rst_n, cmd_valid=valid, cmd_data=data, gate_valid=self.gate_valid,
+                              gate_sample=sample, scan_en=0, test_mode=self.test_mode)
+        if valid and out["cmd_ready"] == 1:
+            due, target, _ = self.offered
+            if target is not None and self.cycle() != due:
+                self.slips.append((self.cycle(), due, data))
+            self.offered = None
+        reference = None
+        for shadow in self.shadows:
+            reference = shadow.step()["dac_data"]
+        self.rows.append({
+            "rst_n": self.rst_n, "cmd_valid": valid, "cmd_data": data, "gate_valid": self.gate_valid,
+            "gate_sample": sample, "out": out, "window": self.window, "step": self.step_mark,
+            "reference": reference, "test_mode": self.test_mode,
+        })
+        self.step_mark = False
+        return out
+
+    def run(self, cycles):
+        for _ in range(cycles):
+            self.step()
+
+    def run_until(self, cycle):
+        while self.cycle() < cycle:
+            self.step()
+
+    def drain(self, extra=8):
+        while self.queue or self.offered is not None:
+            self.step()
+        self.run(extra)
+
+    def reset(self, length=8, keep_queue=False):
+        self.rst_n = 0
+        self.zero = None
+        if not keep_queue:
+            self.queue = []
+            self.offered = None
+        self.run(length)
+        self.rst_n = 1
+        self.zero = self.now + 5
+
+    def clone(self):
+        rows = self.rows
+        shadows = self.shadows
+        self.rows = []
+        self.shadows = []
+        twin = copy.deepcopy(self)
+        self.rows = rows
+        self.shadows = shadows
+        twin.base = self.base + len(rows)
+        return twin
+
+    # common set-ups
+
+    def load(self, points):
+        for index, (amplitude, offset) in points.items():
+            self.send(env_point(self.rng, index, amplitude, offset))
+        self.drain(2)
+
+    def configure(self, settings):
+        # one field at a time over all tones, in slot order, so that the link runs at one word a cycle
+        for field in ("freq", "amp", "stark"):
+            for tone in SLOT_ORDER:
+                if tone not in settings:
+                    continue
+                value = settings[tone]
+                if field == "freq":
+                    self.send(tone_freq(self.rng, tone, value["freq"]))
+                elif field == "amp":
+                    self.send(tone_amp(self.rng, tone, value["amp"]))
+                else:
+                    self.send(tone_stark(self.rng, tone, value["c1"], value["c2"], value["channel"]))
+        self.drain(4)
+
+    def random_settings(self, tones=range(TONES), amp=(1024, 4095), stark=True):
+        settings = {}
+        channels = list(range(CHANNELS)) * 2
+        self.rng.shuffle(channels)
+        for tone in tones:
+            settings[tone] = {
+                "freq": self.rng.randrange(-int(0.3 * (1 << 28)), int(0.3 * (1 << 28))),
+                "amp": self.rng.randint(*amp),
+                "c1": self.rng.randrange(-1024, 1024) if stark else 0,
+                "c2": self.rng.randrange(-1024, 1024) if stark else 0,
+                "channel": channels[tone],
+            }
+        return settings
+
+    def random_gate(self, new=0.25, junk=0.35):
+        draw = self.rng.random()
+        if draw < new:
+            self.gate_pins = [self.rng.randrange(-2048, 2048) for _ in range(CHANNELS)]
+            self.gate_valid = 1
+        elif draw < new + junk:
+            self.gate_pins = [self.rng.randrange(-2048, 2048) for _ in range(CHANNELS)]
+            self.gate_valid = 0
+        else:
+            self.gate_valid = 0
+
+    # output
+
+    def write(self):
+        lines = ["// generated by tests/gen_cases.py", f"{len(self.rows):x}"]
+        for row in self.rows:
+            out = row["out"]
+            control = row["rst_n"] | row["cmd_valid"] << 1 | row["gate_valid"] << 2
+            control |= int(row["step"]) << 3 | int(row["window"]) << 4 | row["test_mode"] << 5
+            for known_bit, name in ((8, "cmd_ready"), (10, "dac_valid"), (12, "gate_frame")):
+                if out[name] is not None:
+                    control |= 1 << known_bit | out[name] << (known_bit + 1)
+            active = out["gate_active"]
+            if active is not None:
+                control |= 1 << 14
+            data = out["dac_data"]
+            if data is not None:
+                control |= 1 << 15
+            reference = row["reference"]
+            if reference is not None:
+                control |= 1 << 16
+            lines.append(f"{control:05x} {row['cmd_data']:016x} {row['gate_sample']:024x} "
+                         f"{active or 0:04x} {data or 0:08x} {reference or 0:08x}")
+        CASES.mkdir(parents=True, exist_ok=True)
+        (CASES / f"{self.name}.hex").write_text("\n".join(lines) + "\n")
+
+
+# shared stimulus pieces
+
+def probe_phase(rng):
+    """A phase whose top 14 bits give a tone sample that differs from the samples one step either side."""
+    while True:
+        theta = rng.randrange(1 << 14)
+        samples = []
+        for offset in (-1, 0, 1):
+            s, c = sincos((theta + offset) % (1 << 14))
+            samples.append((round_shift(65519 * c, 20), round_shift(65519 * s, 20)))
+        if samples[0] != samples[1] and samples[1] != samples[2]:
+            return theta << 14
+
+
+def carry_probes(seq, tones, point):
+    """Single-sample pulses whose first phase depends on a carry out of the low 14 phase bits."""
+    rng = seq.rng
+    for tone in tones:
+        for frequency, low in ((0, 0x3FFF), (0x3FFF, 0x0001), (1, 0x3FFF), (MASK28, 0x0000)):
+            base = probe_phase(rng)
+            seq.send(tone_freq(rng, tone, frequency))
+            seq.send(pulse_start(rng, tone, point, point, phase=(base | low) & MASK28))
+    seq.drain(4)
+
+
+def power_up(seq, length=10):
+    seq.rst_n = 0
+    seq.reset(length)
+
+
+# runs
+
+def workload(seq):
+    rng = seq.rng
+    power_up(seq)
+    table = {}
+    for first in (0, 200, 288, 480):
+        table.update(chirp_segment(rng, first, 32))
+    seq.load(table)
+    seq.configure(seq.random_settings(amp=(1500, 4095)))
+    seq.send(gain(rng, 0x3400, 0x2C00))
+    seq.drain(4)
+    seq.gate_update = lambda s: s.random_gate()
+
+    segments = [(0, 31), (200, 231), (288, 319), (480, 511), (480, 31), (8, 23), (296, 319), (204, 220)]
+    begin = writeback(0, seq.cycle() + 8)
+    busy = set()
+    ends = {}
+    for k, tone in enumerate(SLOT_ORDER):
+        cycle = begin + k
+        start, end = rng.choice(segments)
+        phase = rng.getrandbits(28) if rng.random() < 0.5 else None
+        seq.at(cycle, pulse_start(rng, tone, start, end, phase))
+        busy.add(cycle)
+        ends[tone] = pulse_end(cycle, start, end)
+    first_outputs = 4 * ((begin + 16) // 4 + 1) + 24
+
+    # back-to-back restarts, mostly in the end point's own write-back cycle
+    stop_after = begin + 5600
+    for tone in SLOT_ORDER:
+        while ends[tone] < stop_after:
+            target = ends[tone] - 4 * rng.choice((0, 0, 0, 1, 2))
+            while target in busy:
+                target -= 4
+            start, end = rng.choice(segments)
+            phase = rng.getrandbits(28) if rng.random() < 0.2 else None
+            seq.at(target, pulse_start(rng, tone, start, end, phase))
+            busy.add(target)
+            ends[tone] = pulse_end(target, start, end)
+
+    # other commands to tones in flight, gains and unknown words at free cycles
+    for _ in range(260):
+        tone = rng.randrange(TONES)
+        target = writeback(tone, rng.randrange(begin + 20, stop_after - 20))
+        if target in busy:
+            continue
+        kind = rng.random()
+        if kind < 0.3:
+            word = tone_freq(rng, tone, rng.randrange(-int(0.3 * (1 << 28)), int(0.3 * (1 << 28))))
+        elif kind < 0.5:
+            word = tone_amp(rng, tone, rng.randrange(1024, 4096))
+        elif kind < 0.7:
+            word = tone_stark(rng, tone, rng.randrange(-1024, 1024), rng.randrange(-1024, 1024),
+                              rng.randrange(CHANNELS))
+        elif kind < 0.85:
+            target = rng.randrange(begin + 20, stop_after - 20)
+            if target in busy:
+                continue
+            word = gain(rng, rng.randrange(-0x5000, 0x5000), rng.randrange(-0x5000, 0x5000))
+            seq.at(target, word)
+            busy.add(target)
+            continue
+        else:
+            target = rng.randrange(begin + 20, stop_after - 20)
+            if target in busy:
+                continue
+            seq.at(target, unknown(rng, rng.choice((0x0, 0x8, 0x9, 0xA, 0xC, 0xD, 0xF)), tone))
+            busy.add(target)
+            continue
+        seq.at(target, word)
+        busy.add(target)
+
+    # every tone is active in every frame from the first output frame to the first stop
+    stop = writeback(0, max(ends.values()) + 8)
+    window_start = first_outputs + 4
+    window_end = 4 * ((stop_after - 3) // 4) + 24 - 5
+    seq.run_until(window_start)
+    seq.window = True
+    seq.run_until(window_end + 1)
+    seq.window = False
+    for frame in range((window_start - 24) // 4, (window_end - 24) // 4 + 1):
+        if not all(seq.model.was_active(tone, frame) for tone in range(TONES)):
+            raise RuntimeError(f"workload: a tone is idle in frame {frame} of the throughput window")
+    seq.drain(0)
+    for k, tone in enumerate(SLOT_ORDER):
+        seq.at(stop + k, pulse_stop(rng, tone))
+    seq.drain(80)
+
+
+def gate_steps(seq):
+    rng = seq.rng
+    power_up(seq)
+    seq.load({index: (0xFFFF - rng.randrange(64), 0) for index in range(64)})
+    settings = {tone: {"freq": 0x40000 + 0x1000 * tone, "amp": 0xFFF, "c1": -1024, "c2": 1023, "channel": 0}
+                for tone in range(TONES)}
+    seq.configure(settings)
+    seq.send(gain(rng, GAIN_MAX, GAIN_MAX))
+    seq.gate_valid = 1
+    seq.gate_pins = [0] * CHANNELS
+    seq.drain(4)
+
+    def restart(tones, phase):
+        for tone in SLOT_ORDER:
+            if tone in tones:
+                seq.send(pulse_start(rng, tone, 0, 63, phase))
+        seq.drain(4)
+
+    def measure(channel, tones, alignment):
+        # search for a step that changes the first sample it can reach, out[4m]
+        best = None
+        for attempt in range(48):
+            gate = seq.cycle()
+            while gate % 4 != alignment:
+                seq.step()
+                gate = seq.cycle()
+            old = seq.gate_pins[channel]
+            new = -2048 if old >= 0 else 2047
+            if attempt % 3 == 1:
+                new = rng.randrange(-2048, 2048)
+            earliest = min(first_output(gate, tone) for tone in tones) - gate
+            trial_step = seq.clone()
+            trial_hold = seq.clone()
+            trial_step.gate_pins = list(seq.gate_pins)
+            trial_step.gate_pins[channel] = new
+            latency = None
+            for offset in range(40):
+                a = trial_step.step()["dac_data"]
+                b = trial_hold.step()["dac_data"]
+                if a != b:
+                    latency = offset
+                    break
+            if latency is not None and latency == earliest:
+                best = new
+                break
+            seq.run(4)
+        if best is None:
+            print(f"gate_steps: channel {channel} found no step reaching out[4m] at alignment {alignment}")
+            best = new
+        shadow = seq.clone()
+        seq.shadows = [shadow]
+        seq.gate_pins = list(seq.gate_pins)
+        seq.gate_pins[channel] = best
+        seq.step_mark = True
+        seq.run(40)
+        seq.shadows = []
+
+    # every tone on the channel at each alignment, then the worst case with slot-0 tones only
+    for channel in range(CHANNELS):
+        for tone in SLOT_ORDER:
+            seq.send(tone_stark(rng, tone, -1024, 1023, channel))
+        restart(range(TONES), 0x4000000)
+        measure(channel, range(TONES), channel % 4)
+        measure(channel, range(TONES), (channel + 2) % 4)
+    for tone in range(4, TONES):
+        seq.send(pulse_stop(rng, tone))
+    seq.drain(4)
+    for channel in range(CHANNELS):
+        for tone in range(4):
+            seq.send(tone_stark(rng, tone, -1024 if channel % 2 else 1023, 1023 if channel % 2 else -1024, channel))
+        seq.drain(4)
+        restart(range(4), 0x4000000 + 0x100000 * channel)
+        measure(channel, range(4), 0)
+    seq.drain(40)
+
+
+def collisions(seq):
+    rng = seq.rng
+    power_up(seq, 8)
+    table = chirp_segment(rng, 0, 48)
+    table.update(chirp_segment(rng, 470, 42))
+    seq.load(table)
+    seq.configure(seq.random_settings())
+    seq.send(gain(rng, 0x4000, 0x4000))
+    seq.drain(4)
+    seq.gate_update = lambda s: s.random_gate()
+
+    busy = set()
+
+    def plan(cycle, word):
+        while cycle in busy:
+            cycle += 4
+        busy.add(cycle)
+        seq.at(cycle, word)
+        return cycle
+
+    def free(cycle):
+        while cycle in busy:
+            cycle += 1
+        return cycle
+
+    # first pulses, one a cycle
+    begin = writeback(0, seq.cycle() + 8)
+    pulses = {
+        0: (0, 20), 1: (10, 30), 2: (470, 5), 3: (33, 33), 4: (5, 40), 5: (20, 30), 6: (0, 47), 7: (500, 511),
+        8: (0, 0), 9: (511, 511), 10: (480, 40), 11: (47, 47), 12: (505, 3), 13: (14, 29), 14: (30, 44),
+        15: (2, 17),
+    }
+    started = {}
+    ends = {}
+    for k, tone in enumerate(SLOT_ORDER):
+        start, end = pulses[tone]
+        phase = rng.getrandbits(28) if tone % 3 == 0 else None
+        started[tone] = plan(begin + k, pulse_start(rng, tone, start, end, phase))
+        ends[tone] = pulse_end(started[tone], start, end)
+
+    # restart on an active tone, with and without a new phase
+    plan(started[0] + 20, pulse_start(rng, 0, 40, 47, rng.getrandbits(28)))
+    plan(started[10] + 48, pulse_start(rng, 10, 471, 490))
+    plan(started[15] + 8, pulse_start(rng, 15, 2, 17))
+
+    # start in the write-back cycle of the end point, and one write-back later
+    plan(ends[1], pulse_start(rng, 1, 40, 47))
+    plan(ends[13], pulse_start(rng, 13, 480, 490, rng.getrandbits(28)))
+    plan(ends[7] + 4, pulse_start(rng, 7, 470, 475))
+
+    # stops on active tones, at the end point and on idle tones
+    plan(started[4] + 40, pulse_stop(rng, 4))
+    plan(ends[14], pulse_stop(rng, 14))
+    plan(ends[8] + 8, pulse_stop(rng, 8))
+    plan(started[3] + 12, pulse_stop(rng, 3))
+
+    # commands to tones whose samples are in flight, two to one tone four cycles apart
+    for tone in (5, 6, 12, 2, 10):
+        first = plan(started[tone] + 8, tone_freq(rng, tone, rng.getrandbits(28)))
+        plan(first + 4, tone_freq(rng, tone, rng.getrandbits(28)))
+        plan(first + 12, tone_amp(rng, tone, rng.randrange(4096)))
+        plan(first + 16, tone_stark(rng, tone, rng.randrange(-1024, 1024), rng.randrange(-1024, 1024),
+                                    rng.randrange(CHANNELS)))
+
+    # unknown opcodes that look like real commands to active tones
+    for opcode in (0x0, 0x8, 0x9, 0xA, 0xB, 0xC, 0xD, 0xE, 0xF):
+        tone = rng.choice((6, 10, 12, 2))
+        seq.at(free(begin + 24 + 6 * opcode), unknown(rng, opcode, tone))
+        busy.add(free(begin + 24 + 6 * opcode))
+
+    # gain changes around the cycle (4m+14) that fixes a frame's gain
+    for k, offset in enumerate((12, 13, 14, 15)):
+        cycle = free(4 * ((begin + 60 + 24 * k) // 4) + offset - 4 * (1 if offset > 13 else 0))
+        busy.add(cycle)
+        seq.at(cycle, gain(rng, rng.randrange(-0x8000, 0x8000), rng.randrange(-0x8000, 0x8000)))
+
+    seq.drain(60)
+
+    # back-to-back words to one tone through a full buffer
+    for tone in (9, 3, 14):
+        seq.send(tone_freq(rng, tone, rng.getrandbits(28)), tone_freq(rng, tone, rng.getrandbits(28)),
+                 tone_amp(rng, tone, rng.randrange(2048, 4096)), unknown(rng, 0xC, tone),
+                 tone_stark(rng, tone, rng.randrange(-1024, 1024), rng.randrange(-1024, 1024),
+                            rng.randrange(CHANNELS)),
+                 pulse_start(rng, tone, 0, 30, rng.getrandbits(28)), pulse_stop(rng, tone),
+                 pulse_start(rng, tone, 31, 31), pulse_start(rng, tone, 471, 47),
+                 gain(rng, rng.randrange(-0x6000, 0x6000), rng.randrange(-0x6000, 0x6000)))
+    seq.drain(200)
+
+    # every opcode on every tone once more, with idle gaps on the link
+    for tone in range(TONES):
+        words = [tone_freq(rng, tone, rng.getrandbits(28)), tone_amp(rng, tone, rng.randrange(4096)),
+                 tone_stark(rng, tone, rng.randrange(-1024, 1024), rng.randrange(-1024, 1024), tone % 8),
+                 pulse_start(rng, tone, rng.randrange(0, 40), 47, rng.getrandbits(28) if tone & 1 else None),
+                 unknown(rng, rng.choice((0x0, 0x8, 0xB, 0xD, 0xE)), tone)]
+        for word in words:
+            seq.send(word)
+        seq.drain(rng.randrange(0, 6))
+    seq.drain(120)
+    for tone in SLOT_ORDER:
+        seq.send(pulse_stop(rng, tone))
+    seq.drain(80)
+
+
+def envelope(seq):
+    rng = seq.rng
+    power_up(seq, 8)
+    seq.configure(seq.random_settings())
+    seq.gate_update = lambda s: s.random_gate(new=0.1, junk=0.2)
+
+    # even points, then odd points of the same words
+    even = chirp_segment(rng, 0, 64)
+    odd = chirp_segment(rng, 0, 64, peak=50000, sweep=-20000)
+    seq.load({index: value for index, value in even.items() if index % 2 == 0})
+    seq.load({index: value for index, value in odd.items() if index % 2 == 1})
+
+    # both halves played by every lane
+    for k, tone in enumerate(SLOT_ORDER):
+        start = (4 * k) % 48
+        seq.send(pulse_start(rng, tone, start, start + 15, rng.getrandbits(28) if k % 2 else None))
+    seq.drain(100)
+
+    # pairs of one word back to back, a point written twice, and points across the index bits
+    scattered = [0x155, 0x0AA, 0x1FF, 0x100, 0x0FF, 0x101, 0x1FE, 0x080, 0x17F, 0x040]
+    values = {}
+    for index in (300, 301, 128, 129, 254, 255, 0x155, 0x0AA, 0x1FF, 0x100, 0x0FF, 0x101, 0x1FE, 0x080,
+                  0x17F, 0x040):
+        values[index] = (rng.randrange(0x8000, 0x10000), rng.randrange(-0x8000, 0x8000))
+        seq.send(env_point(rng, index, *values[index]))
+    values[301] = (rng.randrange(0x8000, 0x10000), rng.randrange(-0x8000, 0x8000))
+    seq.send(env_point(rng, 301, *values[301]))
+    seq.drain(4)
+    probes = [300, 301, 128, 129, 254, 255] + scattered
+    for k, index in enumerate(probes):
+        tone = SLOT_ORDER[k % TONES]
+        seq.send(pulse_start(rng, tone, index, index))
+    seq.drain(40)
+    for k, index in enumerate(probes):
+        tone = SLOT_ORDER[(k + 5) % TONES]
+        seq.send(pulse_start(rng, tone, index, index, rng.getrandbits(28)))
+    seq.drain(40)
+
+    # a point write behind active tones waits, and the words behind it fill the buffer
+    for tone in (0, 5, 10, 15):
+        seq.send(pulse_start(rng, tone, 10, 30))
+    seq.drain(0)
+    seq.run(6)
+    values[20] = (rng.randrange(0x8000, 0x10000), rng.randrange(-0x8000, 0x8000))
+    seq.send(env_point(rng, 20, *values[20]), tone_freq(rng, 3, rng.getrandbits(28)),
+             gain(rng, 0x5000, 0x3000), pulse_start(rng, 7, 18, 22), env_point(rng, 21, 0xFFFF, 0x7FFF),
+             pulse_start(rng, 12, 19, 21, rng.getrandbits(28)))
+    seq.drain(60)
+    for k, tone in enumerate(SLOT_ORDER):
+        seq.send(pulse_start(rng, tone, 16 + k % 8, 24 + k % 8))
+    seq.drain(120)
+
+
+def idle_tones(seq):
+    rng = seq.rng
+    power_up(seq, 8)
+    table = chirp_segment(rng, 0, 40)
+    table.update(chirp_segment(rng, 500, 12))
+    seq.load(table)
+    seq.configure(seq.random_settings())
+    seq.send(gain(rng, 0x4800, 0x3800))
+    seq.drain(0)
+    seq.gate_update = lambda s: s.random_gate(new=0.3, junk=0.3)
+
+    # configured, idle and drifting with the gate samples for 150 frames
+    seq.run(400)
+    for tone in SLOT_ORDER[::2]:
+        seq.send(tone_freq(rng, tone, rng.getrandbits(28)),
+                 tone_stark(rng, tone, rng.randrange(-1024, 1024), rng.randrange(-1024, 1024),
+                            rng.randrange(CHANNELS)))
+    seq.run(200)
+
+    # first pulses keep the phase that the idle tone accumulated
+    for k, tone in enumerate(SLOT_ORDER):
+        start = (3 * k) % 28
+        seq.send(pulse_start(rng, tone, start, start + 8 + k % 4, rng.getrandbits(28) if k % 5 == 0 else None))
+    seq.drain(60)
+
+    # idle again at end points that hold a frequency offset
+    seq.run(300)
+    for k, tone in enumerate(SLOT_ORDER[::-1]):
+        seq.send(pulse_start(rng, tone, 500 + k % 12, (3 + k) % 40))
+    seq.drain(120)
+
+
+def reset_mid(seq):
+    rng = seq.rng
+    power_up(seq, 8)
+    table = chirp_segment(rng, 0, 40)
+    seq.load(table)
+    settings = seq.random_settings()
+
+    def traffic(pulses=True):
+        seq.configure(settings)
+        seq.send(gain(rng, rng.randrange(0x2000, 0x6000), rng.randrange(-0x6000, -0x2000)))
+        if pulses:
+            for tone in SLOT_ORDER:
+                start = rng.randrange(0, 20)
+                seq.send(pulse_start(rng, tone, start, start + rng.randrange(8, 20), rng.getrandbits(28)))
+
+    seq.gate_update = lambda s: s.random_gate()
+
+    # mid-pulse, with words waiting on the link and one offered as rst_n falls
+    traffic()
+    seq.drain(30)
+    for alignment, length, extra in ((0, 8, 0), (1, 8, 3), (2, 9, 1), (3, 8, 2), (1, 12, 0)):
+        seq.send(*[tone_freq(rng, tone, rng.getrandbits(28)) for tone in rng.sample(range(TONES), 5)])
+        seq.run(1 + extra)
+        while seq.cycle() % 4 != alignment:
+            seq.step()
+        seq.reset(length, keep_queue=True)
+        traffic()
+        seq.drain(rng.randrange(20, 60))
+
+    # a word offered in cycle 0, and one offered from the cycle rst_n rises
+    seq.reset(8)
+    seq.queue.append((0, None, tone_amp(rng, 6, 0xABC)))
+    traffic()
+    seq.drain(40)
+    seq.reset(8)
+    traffic()
+    seq.drain(40)
+
+    # point writes cut by a reset at every offset from their read cycle
+    seq.drain(80)
+    for offset in (-3, -2, -1, 0, 1, 2):
+        index = 2 * (offset + 3) + (offset & 1)
+        seq.drain(0)
+        target = seq.cycle() + 4
+        seq.queue.append((target, None, env_point(rng, index, rng.randrange(0x8000, 0x10000),
+                                                  rng.randrange(-0x8000, 0x8000))))
+        seq.run_until(target + 2 + offset)
+        seq.reset(8)
+        traffic(pulses=False)
+        seq.send(pulse_start(rng, 1, index, index), pulse_start(rng, 4, index ^ 1, index ^ 1),
+                 pulse_start(rng, 10, index, index + 1), pulse_start(rng, 15, index ^ 1, index ^ 1))
+        seq.drain(60)
+
+    # reset with test_mode high takes the region resets straight from rst_n
+    seq.test_mode = 1
+    seq.rst_n = 0
+    seq.run(2)
+    seq.rst_n = 1
+    seq.zero = None
+    traffic()
+    seq.drain(40)
+    seq.test_mode = 0
+    seq.run(40)
+
+
+def reset_random(seq):
+    rng = seq.rng
+    seq.rst_n = 1
+    seq.gate_update = lambda s: s.random_gate()
+    seq.run(4)
+    seq.reset(8)
+    seq.queue.append((0, None, tone_amp(rng, 0, 0x800)))
+    seq.load(chirp_segment(rng, 100, 24))
+    seq.configure(seq.random_settings())
+    seq.send(gain(rng, 0x5000, 0x5000))
+    for tone in SLOT_ORDER:
+        seq.send(pulse_start(rng, tone, 100 + rng.randrange(8), 110 + rng.randrange(14), rng.getrandbits(28)))
+    seq.drain(60)
+    for tone in rng.sample(range(TONES), 8):
+        seq.send(tone_stark(rng, tone, rng.randrange(-1024, 1024), rng.randrange(-1024, 1024), rng.randrange(8)),
+                 pulse_start(rng, tone, 104 + tone % 4, 123))
+    seq.drain(200)
+
+
+def limits(seq):
+    rng = seq.rng
+    power_up(seq, 8)
+    table = {index: (0xFFFF, 0) for index in range(16)}
+    table.update({index: (0xFFFF, 0x7FFF if index % 2 else -0x8000) for index in range(16, 32)})
+    table.update({32: (0, 0), 33: (0xFFFF, 0x0001), 34: (0x0001, -1)})
+    seq.load(table)
+    seq.gate_pins = [0] * CHANNELS
+    seq.gate_valid = 1
+
+    # full scale, 16 tones in phase, at both gain limits
+    flat = {tone: {"freq": 0, "amp": 0xFFF, "c1": 0, "c2": 0, "channel": tone % 8} for tone in range(TONES)}
+    seq.configure(flat)
+    seq.send(gain(rng, GAIN_MAX, GAIN_MIN))
+    for tone in SLOT_ORDER:
+        seq.send(pulse_start(rng, tone, 0, 15, 0x2000000))
+    seq.drain(30)
+    seq.send(gain(rng, GAIN_MIN, GAIN_MAX))
+    seq.drain(20)
+    seq.send(gain(rng, 0x5800, 0x5800))
+    for tone in SLOT_ORDER:
+        seq.send(pulse_start(rng, tone, 0, 15, 0xA000000))
+    seq.drain(20)
+    for tone in SLOT_ORDER:
+        seq.send(pulse_start(rng, tone, 0, 15, 0x2000000))
+    seq.drain(40)
+    seq.send(gain(rng, 0, 0xFFFF))
+    seq.drain(30)
+
+    # phase wrap at the largest steps and the largest envelope offsets
+    seq.send(gain(rng, 0x4000, 0x4000))
+    for k, tone in enumerate(SLOT_ORDER):
+        seq.send(tone_freq(rng, tone, (MASK28, 0x8000000, 0x7FFFFFF, 0x0000001)[k % 4]))
+    for k, tone in enumerate(SLOT_ORDER):
+        seq.send(pulse_start(rng, tone, 16, 31, (MASK28, 0x8000000, 0x7FFFFFF, 0)[k % 4]))
+    seq.drain(80)
+
+    # Stark coefficients and gate samples at their extremes
+    for k, tone in enumerate(SLOT_ORDER):
+        seq.send(tone_freq(rng, tone, 0),
+                 tone_stark(rng, tone, (-1024, 1023)[k % 2], (1023, -1024)[(k // 2) % 2], k % 8))
+    seq.gate_pins = [-2048, 2047, -1, 0, 2047, -2048, 1, -2047]
+    for tone in SLOT_ORDER:
+        seq.send(pulse_start(rng, tone, 0, 15, 0))
+    seq.drain(20)
+    seq.gate_pins = [2047, -2048, 0, -1, -2048, 2047, -2047, 1]
+    seq.run(20)
+
+    # gate_valid low holds the last sample while the pins change
+    seq.gate_valid = 0
+    for _ in range(40):
+        seq.gate_pins = [rng.choice((-2048, 2047, 0)) for _ in range(CHANNELS)]
+        seq.step()
+    seq.gate_valid = 1
+    seq.run(1)
+    seq.gate_valid = 0
+    for _ in range(30):
+        seq.gate_pins = [rng.randrange(-2048, 2048) for _ in range(CHANNELS)]
+        seq.step()
+    seq.gate_valid = 1
+    seq.drain(40)
+
+    # single samples whose phase needs a carry or borrow out of the low phase bits
+    seq.gate_pins = [0] * CHANNELS
+    seq.send(gain(rng, GAIN_MAX, GAIN_MAX))
+    seq.drain(4)
+    carry_probes(seq, SLOT_ORDER, 1)
+    seq.send(pulse_start(rng, 0, 32, 34), pulse_start(rng, 7, 33, 33), pulse_start(rng, 13, 34, 34))
+    seq.drain(80)
+
+
+def main():
+    runs = {
+        "workload": (workload, 1),
+        "gate_steps": (gate_steps, 2),
+        "collisions": (collisions, 3),
+        "envelope": (envelope, 4),
+        "idle_tones": (idle_tones, 5),
+        "reset_mid": (reset_mid, 6),
+        "reset_random": (reset_random, 7),
+        "limits": (limits, 8),
+    }
+    names = sys.argv[1:] or list(runs)
+    for name in names:
+        function, seed = runs[name]
+        seq = Sequence(name, seed)
+        function(seq)
+        seq.write()
+        print(f"{name}: {len(seq.rows)} cycles, {len(seq.slips)} timed words off their cycle")
+
+
+if __name__ == "__main__":
+    main()
