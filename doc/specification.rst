@@ -182,7 +182,7 @@ A tone's sample is read at L0 in cycle ``n`` and leaves the lane in the output r
    * - L7
      - ``AE * cos`` and ``AE * sin``, split into partial products
    * - L8
-     - rounding to Q1.11; output register, zero for an inactive tone
+     - rounding to Q1.11 into the output register
 
 Phase update, at L3, modulo ``2**28``::
 
@@ -204,7 +204,7 @@ Scaling. ``AE`` is unsigned Q0.16 (at most 65,519), and the tone sample is::
     I = round(AE * cos, 20)
     Q = round(AE * sin, 20)
 
-in Q1.11, with magnitude at most 2047. The sample is zero if the tone was inactive at its L0 read. The sample of the end point is still played.
+in Q1.11, with magnitude at most 2047. The sample is zero if the tone was inactive at its L0 read, because its envelope word was replaced by zero at L2, so no separate zeroing stage is needed at L8. The sample of the end point is still played.
 
 Envelope SRAMs
 ~~~~~~~~~~~~~~
@@ -254,7 +254,7 @@ Tap counts follow from the tones' band. The tones lie within 30% of the tone rat
 
 The figures are those printed by ``model/halfband.py``, which also writes the CSD functions in ``rtl/yd_hb_csd_pkg.sv``. The passband ripple of each filter equals its image rejection, under 0.01 dB. Each even branch pre-adds the two inputs that share a coefficient, so the first filter has five coefficient multipliers a rail and the second three.
 
-Word widths. ``yd_hb1`` takes the 18-bit gained samples and gives 18-bit samples (the even branch's gain is at most 1.74, so the output stays under 114,100). ``yd_hb2`` computes in 19 bits (at most 163,200), and the output is saturated to 16 bits, -32768 to 32767, as Q1.15. The sequence ``out[p]`` of saturated second-filter outputs is the DAC stream.
+Word widths. ``yd_hb1`` takes the 18-bit gained samples and gives 18-bit samples (the even branch's gain is at most 1.74, so the output stays at or under 114,367). ``yd_hb2`` computes in 19 bits (at most 163,730), and the output is saturated to 16 bits, -32768 to 32767, as Q1.15. The sequence ``out[p]`` of saturated second-filter outputs is the DAC stream.
 
 Pipeline timing
 ---------------
@@ -310,7 +310,9 @@ A gate sample at the pins in cycle ``g`` (with ``gate_valid`` high) is in the in
    * - total, at most
      - 28
 
-The limit is 32 cycles. The worst case is a sample that arrives just after the slot-0 read of a frame and is first used by a slot-0 tone of the next frame. The path to ``out[4m]`` passes the outer taps of both filters (9/2048 times 32/2048), so the bench measures the figure with a stimulus large enough to change that sample; a small stimulus first shows at ``out[4m+4]``, four cycles later, and a tone's image-free response through the centre taps follows later still.
+The limit is 32 cycles. The worst case is a sample that arrives just after the slot-0 read of a frame and is first used by a slot-0 tone of the next frame.
+
+The first affected sample ``out[4m]`` is reached only through the outer taps of both filters, a gain of 9/2048 times 32/2048 (6.9e-5). Even the largest gate step (16 full-scale tones on one channel, gain near 2, ``c1`` at its limit) moves it by less than one LSB, so it changes only where the rounding happens to flip. ``out[4m+4]`` is reached through the second filter's largest tap (gain 2.6e-3) and changes by many LSBs, so a measured latency is at most 4 cycles above the structural one, and 32 in the worst case. The bench measures the figure on the ``dac_data`` stream against the same run without the step, with stimuli whose first change lands at ``out[4m]``, and measured 28 cycles in the bench run ``gate_steps`` at commit 3e0da29.
 
 Drive-active flags and frame marker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -33,13 +33,14 @@ HB2_TAPS = even_taps("hb2")
 HB1_K = len(HB1_TAPS) // 2 - 1
 HB2_K = len(HB2_TAPS) // 2 - 1
 
-_rows = table()
-SINE = []
-COSINE = []
-for _theta in range(1 << 14):
-    _s, _c = sincos(_theta, _rows)
-    SINE.append(_s)
-    COSINE.append(_c)
+
+def sine_tables():
+    rows = table()
+    pairs = [sincos(theta, rows) for theta in range(1 << 14)]
+    return [s for s, _ in pairs], [c for _, c in pairs]
+
+
+SINE, COSINE = sine_tables()
 
 
 class UnknownPointRead(Exception):
@@ -170,6 +171,8 @@ class YaquiDDS:
 
         # edge: every region
         if reset == 1:
+            # the SRAM write strobe comes from a register loaded in the read cycle, so a point write whose
+            # read came before the region reset still completes at the reset edge
             if self.known and self.env_pending:
                 self._env_write()
             self._reset()
@@ -249,7 +252,7 @@ class YaquiDDS:
             ctx, v, q, point = self.stage2[lane]
             stage3.append((ctx, point >> 16, signed(point, 16), ctx.stark_c1 * v, ctx.stark_c2 * q))
 
-        # L3 phase, position and write-back; L4 to L8 sample
+        # L3 update, L4 to L8 sample
         written = []
         tree_i = 0
         tree_q = 0
@@ -259,9 +262,7 @@ class YaquiDDS:
             position = ctx.env_pos
             active = 0
             if ctx.active:
-                if position == ctx.env_end:
-                    active = 0
-                else:
+                if position != ctx.env_end:
                     position = (position + 1) % POINTS
                     active = 1
                 theta = phase >> 14

@@ -55,8 +55,9 @@ module yd_hb1 (
       end
     end
 
-    // the four stages fill cycles 4m+16 to 4m+19 exactly. partial[2]
-    // carries 1023 so that only a positive sum needs the round-up bit
+    // pre-adds in 4m+16, products in 4m+17, sum in 4m+18, rounding in
+    // 4m+19. The 1023 in partial[2] rounds negative ties away from zero,
+    // and a non-negative total whose low 11 bits are all ones gets one more
     always_ff @(posedge clk) begin
       if (rst) begin
         for (int i = 0; i < 5; i++) begin

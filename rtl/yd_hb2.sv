@@ -31,8 +31,7 @@ module yd_hb2 (
     logic [5:1][17:0]   delay;
     logic [5:0][17:0]   tap;
     logic signed [18:0] pair [3];
-    logic signed [29:0] partial_a;
-    logic signed [29:0] partial_b;
+    logic signed [29:0] partial [2];
     logic signed [29:0] total;
     logic signed [18:0] even;
     logic signed [18:0] sample;
@@ -48,31 +47,33 @@ module yd_hb2 (
       end
     end
 
-    // the pre-adds must be taken in cycle 2n+20, so that y2[2n] is in
-    // even in cycle 2n+23 and on dac_data in 2n+24
+    // pre-adds in 2n+20, products in 2n+21, sum and rounding (as in
+    // yd_hb1) in 2n+22, saturation in 2n+23
     always_ff @(posedge clk) begin
       if (rst) begin
         for (int i = 0; i < 3; i++) begin
           pair[i] <= '0;
         end
-        partial_a <= '0;
-        partial_b <= '0;
+        for (int i = 0; i < 2; i++) begin
+          partial[i] <= '0;
+        end
         even <= '0;
       end else begin
         for (int i = 0; i < 3; i++) begin
           pair[i] <= $signed(tap[i]) + $signed(tap[5 - i]);
         end
-        partial_a <= 30'(hb2_b0(pair[2]));
-        partial_b <= 30'(hb2_b1(pair[1])) + 30'(hb2_b2(pair[0])) + 30'sd1023;
+        partial[0] <= 30'(hb2_b0(pair[2]));
+        partial[1] <= 30'(hb2_b1(pair[1])) + 30'(hb2_b2(pair[0])) + 30'sd1023;
         even <= total[29:11] + 19'(!total[29] && total[10:0] == 11'h7ff);
       end
     end
 
-    assign total = partial_a + partial_b;
+    assign total = partial[0] + partial[1];
 
-    // y2[2n+1] = y1[n-2] is the fourth tap two cycles later
+    // odd phase y2[2n+1] = y1[n-2], which is tap 4 in cycle 2n+24
     assign sample = slot[0] ? even : 19'($signed(tap[4]));
 
+    // saturation and output register
     always_ff @(posedge clk) begin
       if (rst) begin
         dac[rail] <= '0;

@@ -22,11 +22,6 @@ module yd_lane
   output logic        out_active
 );
 
-  // Negative values add one less before the shift, which rounds their ties away from zero.
-  function automatic logic signed [11:0] round20(input logic signed [31:0] value);
-    return 12'((value + 32'h7ffff + 32'(!value[31])) >> 20);
-  endfunction
-
   // L0 context read
   context_t l0;
 
@@ -46,11 +41,20 @@ module yd_lane
   assign ram_wdata = env_point[0] ? {env_value, ram_rdata[31:0]} : {ram_rdata[63:32], env_value};
 
   // L1 gate sample and square
+  // v * v + 1024 is summed from folded partial products. With v = u - 2048 * sign, every
+  // cross product u[i] * u[j] appears once and doubled, and the sign adds 2**22 - 4096 * u,
+  // which halves the adder tree of a plain product.
   logic signed [11:0] sample;
-  logic signed [23:0] square;
+  logic [23:0] square;
 
   assign sample = bcast[12 * l0.gate_chan +: 12];
-  assign square = sample * sample;
+
+  always_comb begin
+    square = sample[11] ? 24'h400400 : 24'h000400;
+    for (int i = 0; i < 11; i++)
+      square = square + (sample[i] ? (24'd1 << (2 * i)) + (24'(sample[10:0] >> (i + 1)) << (2 * i + 2)) : 24'd0);
+    square = square - (sample[11] ? {1'b0, sample[10:0], 12'd0} : 24'd0);
+  end
 
   logic [27:0] l1_base;
   logic [8:0] l1_pos;
@@ -82,7 +86,7 @@ module yd_lane
       l1_c1 <= l0.stark_c1;
       l1_c2 <= l0.stark_c2;
       l1_v <= sample;
-      l1_q <= 12'((square + 24'd1024) >> 11);
+      l1_q <= square[22:11];
     end
   end
 
@@ -145,17 +149,20 @@ module yd_lane
   assign wb_pos = l2_pos + 9'(wb_active);
 
   logic [13:0] l3_theta;
-  logic [27:0] l3_product;
+  logic [19:0] l3_env_high;
+  logic [19:0] l3_env_low;
   logic l3_active;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       l3_theta <= '0;
-      l3_product <= '0;
+      l3_env_high <= '0;
+      l3_env_low <= '0;
       l3_active <= 1'b0;
     end else begin
       l3_theta <= wb_phase[27:14];
-      l3_product <= l2_amp * l2_env;
+      l3_env_high <= l2_amp * l2_env[15:8];
+      l3_env_low <= l2_amp * l2_env[7:0];
       l3_active <= l2_active;
     end
   end
@@ -166,6 +173,7 @@ module yd_lane
   logic [14:0] cos_base;
   logic signed [5:0] distance;
   logic signed [13:0] step;
+  logic [27:0] amp_env_sum;
 
   assign folded = l3_theta[10:0] ^ {11{l3_theta[11]}};
 
@@ -177,6 +185,7 @@ module yd_lane
 
   assign distance = {folded[4:0], 1'b0} - 6'd31;
   assign step = distance * 14'sd201;
+  assign amp_env_sum = {l3_env_high, 8'd0} + {8'd0, l3_env_low} + 28'd2048;
 
   logic [14:0] l4_sin_base;
   logic [14:0] l4_cos_base;
@@ -198,34 +207,47 @@ module yd_lane
       l4_cos_base <= cos_base;
       l4_step <= step;
       l4_octant <= l3_theta[13:11];
-      l4_amp_env <= 16'((l3_product + 28'd2048) >> 12);
+      l4_amp_env <= amp_env_sum[27:12];
       l4_active <= l3_active;
     end
   end
 
   // L5 slope products
-  logic signed [28:0] l5_sin_slope;
-  logic signed [28:0] l5_cos_slope;
-  logic [14:0] l5_sin_base;
-  logic [14:0] l5_cos_base;
+  // The products with the step are split at bit 7 of the step, and L6 adds the halves.
+  // The step is odd and the table values are below 2**15, so a product is never an odd
+  // multiple of 2**19. No tie can occur, and adding 2**19 rounds as the model does.
+  logic signed [15:0] sin_base_signed;
+  logic signed [15:0] cos_base_signed;
+  logic signed [6:0] step_high;
+  logic signed [7:0] step_low;
+
+  assign sin_base_signed = signed'({1'b0, l4_sin_base});
+  assign cos_base_signed = signed'({1'b0, l4_cos_base});
+  assign step_high = l4_step[13:7];
+  assign step_low = signed'({1'b0, l4_step[6:0]});
+
+  logic signed [29:0] l5_sin_high;
+  logic signed [29:0] l5_cos_high;
+  logic signed [23:0] l5_sin_low;
+  logic signed [23:0] l5_cos_low;
   logic [2:0] l5_octant;
   logic [15:0] l5_amp_env;
   logic l5_active;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      l5_sin_slope <= '0;
-      l5_cos_slope <= '0;
-      l5_sin_base <= '0;
-      l5_cos_base <= '0;
+      l5_sin_high <= '0;
+      l5_cos_high <= '0;
+      l5_sin_low <= '0;
+      l5_cos_low <= '0;
       l5_octant <= '0;
       l5_amp_env <= '0;
       l5_active <= 1'b0;
     end else begin
-      l5_sin_slope <= signed'({1'b0, l4_sin_base}) * l4_step;
-      l5_cos_slope <= signed'({1'b0, l4_cos_base}) * l4_step;
-      l5_sin_base <= l4_sin_base;
-      l5_cos_base <= l4_cos_base;
+      l5_sin_high <= (30'(sin_base_signed) <<< 13) + cos_base_signed * step_high;
+      l5_cos_high <= (30'(cos_base_signed) <<< 13) - sin_base_signed * step_high;
+      l5_sin_low <= cos_base_signed * step_low + 24'sh80000;
+      l5_cos_low <= 24'sh80000 - sin_base_signed * step_low;
       l5_octant <= l4_octant;
       l5_amp_env <= l4_amp_env;
       l5_active <= l4_active;
@@ -233,11 +255,15 @@ module yd_lane
   end
 
   // L6 first-order correction
+  logic signed [35:0] sin_sum;
+  logic signed [35:0] cos_sum;
   logic signed [15:0] fine_sin;
   logic signed [15:0] fine_cos;
 
-  assign fine_sin = signed'({1'b0, l5_sin_base}) + 16'(round20(32'(l5_cos_slope)));
-  assign fine_cos = signed'({1'b0, l5_cos_base}) - 16'(round20(32'(l5_sin_slope)));
+  assign sin_sum = (36'(l5_sin_high) <<< 7) + 36'(l5_sin_low);
+  assign cos_sum = (36'(l5_cos_high) <<< 7) + 36'(l5_cos_low);
+  assign fine_sin = sin_sum[35:20];
+  assign fine_cos = cos_sum[35:20];
 
   // L6 octant unfold
   logic swap;
@@ -273,11 +299,11 @@ module yd_lane
 
   // L7 partial products
   // The products are split at bit 8 of the sine and cosine, and L8 adds the halves.
-  logic signed [16:0] amp_env;
+  logic signed [16:0] amp_env_signed;
   logic signed [7:0] sin_high;
   logic signed [7:0] cos_high;
 
-  assign amp_env = signed'({1'b0, l6_amp_env});
+  assign amp_env_signed = signed'({1'b0, l6_amp_env});
   assign sin_high = l6_sin[15:8];
   assign cos_high = l6_cos[15:8];
 
@@ -295,8 +321,8 @@ module yd_lane
       l7_q_low <= '0;
       l7_active <= 1'b0;
     end else begin
-      l7_i_high <= amp_env * cos_high;
-      l7_q_high <= amp_env * sin_high;
+      l7_i_high <= amp_env_signed * cos_high;
+      l7_q_high <= amp_env_signed * sin_high;
       l7_i_low <= l6_amp_env * l6_cos[7:0];
       l7_q_low <= l6_amp_env * l6_sin[7:0];
       l7_active <= l6_active;
@@ -305,11 +331,12 @@ module yd_lane
 
   // L8 sum and rounding to q1.11
   // An idle tone has a zero envelope point from L2 on, so its sample is already zero here.
-  logic [31:0] i_product;
-  logic [31:0] q_product;
+  // The high partial product carries the sign of the whole product, or is zero with it.
+  logic [31:0] i_sum;
+  logic [31:0] q_sum;
 
-  assign i_product = {l7_i_high, 8'd0} + {8'd0, l7_i_low};
-  assign q_product = {l7_q_high, 8'd0} + {8'd0, l7_q_low};
+  assign i_sum = {l7_i_high, 8'd0} + {8'd0, l7_i_low} + (l7_i_high[23] ? 32'h7ffff : 32'h80000);
+  assign q_sum = {l7_q_high, 8'd0} + {8'd0, l7_q_low} + (l7_q_high[23] ? 32'h7ffff : 32'h80000);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -317,8 +344,8 @@ module yd_lane
       out_q <= '0;
       out_active <= 1'b0;
     end else begin
-      out_i <= round20(i_product);
-      out_q <= round20(q_product);
+      out_i <= i_sum[31:20];
+      out_q <= q_sum[31:20];
       out_active <= l7_active;
     end
   end

@@ -19,7 +19,8 @@ module yd_sum (
   assign lane = {lane_q, lane_i};
   assign gain = {gain_q, gain_i};
 
-  // x1[m] is loaded at the end of cycle 4m+15 and held until 4m+19
+  // x1[m] is loaded at the end of cycle 4m+15 and must hold until 4m+19,
+  // because yd_hb1 shifts it into its delay line at the end of 4m+19
   yd_clock_gate x_gate (
     .clk        (clk),
     .enable     (slot == 2'd3 || rst),
@@ -36,12 +37,14 @@ module yd_sum (
     logic signed [20:0] product_middle;
     logic signed [20:0] product_low;
 
-    // the sign of the product is known from the operands, so the rounding
-    // offset is added with the low partial product instead of after the sum
+    // the product sign follows from the operands, which allows the rounding
+    // offset to be added with the low partial product instead of after the sum
     assign negative = frame_sum[15] ^ gain[rail][15];
     assign half = negative ? 21'sd8191 : 21'sd8192;
 
-    // gain split into a signed top slice and two unsigned 5-bit slices
+    // the gain is split into a signed top slice and two unsigned 5-bit
+    // slices to keep the first gain cycle short, since it also carries the
+    // wires from the accumulator and the gain registers
     always_ff @(posedge clk) begin
       if (rst) begin
         tree <= '0;
@@ -50,7 +53,8 @@ module yd_sum (
         product_middle <= '0;
         product_low <= '0;
       end else begin
-        tree <= 14'($signed(lane[rail][0])) + 14'($signed(lane[rail][1])) + 14'($signed(lane[rail][2])) + 14'($signed(lane[rail][3]));
+        tree <= 14'($signed(lane[rail][0])) + 14'($signed(lane[rail][1]))
+              + 14'($signed(lane[rail][2])) + 14'($signed(lane[rail][3]));
         frame_sum <= (slot == 2'd2 ? 16'sd0 : frame_sum) + 16'(tree);
         product_high <= frame_sum * $signed(gain[rail][15:10]);
         product_middle <= frame_sum * $signed({1'b0, gain[rail][9:5]});
@@ -62,7 +66,8 @@ module yd_sum (
       if (rst) begin
         x[rail] <= '0;
       end else begin
-        x[rail] <= 18'(((27'(product_high) <<< 5) + 27'(product_middle) + 27'(product_low >>> 5)) >>> 9);
+        x[rail] <= 18'(((27'(product_high) <<< 5) + 27'(product_middle)
+                        + 27'(product_low >>> 5)) >>> 9);
       end
     end
   end
