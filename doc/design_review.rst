@@ -13,10 +13,10 @@ The plan was reviewed against the requirements before design work began, by work
      - Fix
      - Covered by
    * - R1
-     - A context entry's static fields sit behind a clock gate that only a command write opens. The command unit is idle in reset, so the gate never opens, the synchronous reset is never captured, and the entry's active bit is unknown after reset (an uncommanded pulse in silicon).
+     - A context entry's static fields sit behind a clock gate that only a command write opens. The command unit is idle in reset, so the gate never opens, the synchronous reset is never captured, and the entry's frequency, amplitude and Stark fields are unknown after reset. The tone's first pulse then plays from random settings.
      - serious
      - Every clock-gate enable is ORed with its region's reset, and the minimum reset length counts one edge through every gate.
-     - ``reset_mid``, ``reset_random`` (every output compared from the first cycle after reset); four-state reset simulation
+     - ``reset_mid``, ``reset_random`` (every output compared from the first cycle after reset); four-state reset simulation ``tests/xcheck/run.sh``, which reports ``dac_data`` unknown from cycle 24 with the OR removed
    * - R2
      - Two points share each 64-bit SRAM word and the macro has no write mask, so writing point 11 after point 10 destroys point 10. The kit's simulation model also ORs writes into the word.
      - serious
