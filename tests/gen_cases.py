@@ -10,7 +10,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model.sincos import round_shift, sincos  # noqa: E402
-from model.yd_model import YaquiDDS  # noqa: E402
+from model.yd_model import COSINE, SINE, YaquiDDS  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 TONES = 16
@@ -322,6 +322,59 @@ def carry_probes(seq, tones, point):
     seq.drain(4)
 
 
+def tone_sample(amplitude, envelope, theta):
+    scaled = (amplitude * envelope + 2048) >> 12
+    return round_shift(scaled * COSINE[theta], 20), round_shift(scaled * SINE[theta], 20)
+
+
+def sensitive_theta(rng, errors, amplitude, low, thetas=None):
+    """A phase whose sample changes under every one of the given phase errors, for phases ending in low."""
+    while True:
+        theta = rng.choice(thetas) if thetas is not None else rng.randrange(1 << 14)
+        phase = theta << 14 | low
+        sample = tone_sample(amplitude, 0xFFFF, theta)
+        if all(tone_sample(amplitude, 0xFFFF, ((phase + error) & MASK28) >> 14) != sample for error in errors):
+            return theta
+
+
+def solve_tone(target):
+    """An amplitude and phase whose tone sample at envelope 0xFFFF is exactly target (I, Q)."""
+    radius = math.hypot(*target)
+    angle = math.atan2(target[1], target[0]) / (2 * math.pi) * (1 << 14) - 0.5
+    guess = int(radius * (1 << 20) / 32767 / 16)
+    for amplitude in range(max(1, guess - 8), min(4095, guess + 8) + 1):
+        for theta in range(int(angle) - 6, int(angle) + 7):
+            theta %= 1 << 14
+            if tone_sample(amplitude, 0xFFFF, theta) == target:
+                return amplitude, theta
+    return None
+
+
+def frame_tones(target, limit=TONES):
+    """Tone settings (amplitude, theta) whose samples add up to exactly target (sum I, sum Q)."""
+    tones = []
+    rest = list(target)
+    while math.hypot(*rest) > 1500:
+        theta = int(math.atan2(rest[1], rest[0]) / (2 * math.pi) * (1 << 14)) % (1 << 14)
+        i, q = tone_sample(0xFFF, 0xFFFF, theta)
+        tones.append((0xFFF, theta))
+        rest = [rest[0] - i, rest[1] - q]
+    pieces = [tuple(rest)]
+    while pieces:
+        piece = pieces.pop()
+        if piece == (0, 0):
+            continue
+        found = solve_tone(piece)
+        if found is None:
+            half = (piece[0] // 2, piece[1] // 2)
+            pieces += [half, (piece[0] - half[0], piece[1] - half[1])]
+            continue
+        tones.append(found)
+    if len(tones) > limit:
+        raise RuntimeError(f"frame sum {target} needs {len(tones)} tones")
+    return tones
+
+
 def power_up(seq, length=10):
     seq.rst_n = 0
     seq.reset(length)
@@ -595,6 +648,30 @@ def collisions(seq):
         seq.send(pulse_stop(rng, tone))
     seq.drain(80)
 
+    # end points with every bit set and every bit clear, two samples each
+    for tone in SLOT_ORDER:
+        seq.send(tone_amp(rng, tone, rng.randrange(2048, 4096)))
+    for start, end in ((510, 511), (511, 0)):
+        for tone in SLOT_ORDER:
+            seq.send(pulse_start(rng, tone, start, end, rng.getrandbits(28)))
+        seq.drain(40)
+
+    # other tone commands in mid-pulse, whose bits at the end-point field differ from the end
+    def away(word):
+        while (word >> 12 & 0x1FF) == 30:
+            word ^= rng.randrange(1, 0x200) << 12
+        return word
+    for tone in SLOT_ORDER:
+        seq.send(pulse_start(rng, tone, 0, 30, rng.getrandbits(28)))
+    for tone in SLOT_ORDER:
+        seq.send(away(tone_amp(rng, tone, rng.randrange(1024, 4096))))
+    for tone in SLOT_ORDER:
+        seq.send(away(tone_freq(rng, tone, rng.getrandbits(28))))
+    for tone in SLOT_ORDER:
+        seq.send(away(tone_stark(rng, tone, rng.randrange(-1024, 1024), rng.randrange(-1024, 1024),
+                                 rng.randrange(CHANNELS))))
+    seq.drain(160)
+
 
 def envelope(seq):
     rng = seq.rng
@@ -648,6 +725,14 @@ def envelope(seq):
         seq.send(pulse_start(rng, tone, 16 + k % 8, 24 + k % 8))
     seq.drain(120)
 
+    # a point write behind a single active tone, which the tone plays near its end
+    for tone in SLOT_ORDER:
+        seq.send(pulse_start(rng, tone, 0, 40, rng.getrandbits(28)),
+                 env_point(rng, 36, rng.randrange(0x8000, 0x10000), rng.randrange(-0x8000, 0x8000)),
+                 unknown(rng, 0x8, tone), unknown(rng, 0xE, tone), tone_amp(rng, tone, rng.randrange(2048, 4096)))
+        seq.drain(8)
+    seq.drain(60)
+
 
 def idle_tones(seq):
     rng = seq.rng
@@ -679,6 +764,66 @@ def idle_tones(seq):
     for k, tone in enumerate(SLOT_ORDER[::-1]):
         seq.send(pulse_start(rng, tone, 500 + k % 12, (3 + k) % 40))
     seq.drain(120)
+
+
+def reset_state(seq):
+    """Pulses on tones whose fields keep their reset values, so that every reset value reaches dac_data."""
+    rng = seq.rng
+    error_bits = [1 << k for k in range(28)]
+    linear = [(1 << k) * 2047 for k in range(10)] + [-1024 * 2047]
+    quadratic = [(1 << k) * 2046 for k in range(10)] + [-1024 * 2046]
+    reachable = list(range(512)) + list(range((1 << 14) - 512, 1 << 14))
+    thetas = [sensitive_theta(rng, error_bits, 0x7FF, 0x3FFF, reachable) for _ in range(4)]
+    table = {index: (0xFFFF, 0) for index in range(100, 105)}
+    for tone, theta in enumerate(thetas):
+        table[110 + tone] = (0xFFFF, ((theta - (1 << 14) if theta >= 512 else theta) << 6) + 63)
+    seq.gate_update = None
+    seq.gate_valid = 1
+    seq.gate_pins = [0] * CHANNELS
+    seq.load(table)
+
+    # nothing written, so the amplitude is zero
+    seq.reset(8)
+    seq.send(gain(rng, GAIN_MAX, GAIN_MAX))
+    for tone in SLOT_ORDER:
+        seq.send(pulse_start(rng, tone, 100, 103, 0))
+    seq.drain(60)
+
+    # amplitude only, with one step of any other field moving the phase across a table step
+    seq.reset(8)
+    seq.gate_pins = [2047] + [rng.randrange(-2048, 2048) for _ in range(CHANNELS - 1)]
+    for tone in SLOT_ORDER:
+        seq.send(tone_amp(rng, tone, 0x7FF))
+    seq.send(gain(rng, GAIN_MAX, GAIN_MAX))
+    for tone in SLOT_ORDER:
+        theta = sensitive_theta(rng, error_bits + linear + quadratic, 0x7FF, 0x3FFF)
+        seq.send(pulse_start(rng, tone, 104, 104, theta << 14 | 0x3FFF))
+    seq.drain(60)
+
+    # the slot-0 tones read their phase in cycle 0, before any write-back. A gate sample of 255 for one
+    # frame with c1 = 1 fills the low phase bits, so that a reset phase error carries into the table index.
+    seq.reset(8)
+    seq.gate_pins = [0] * CHANNELS
+    for tone in range(4):
+        seq.send(tone_amp(rng, tone, 0x7FF), tone_stark(rng, tone, 1, 0, tone))
+    seq.send(gain(rng, GAIN_MAX, GAIN_MAX))
+    seq.drain(4)
+    marks = {}
+    first = writeback(0, seq.cycle() + 12)
+    for tone in range(4):
+        cycle = first + 12 * tone
+        seq.at(cycle, pulse_start(rng, tone, 110 + tone, 110 + tone))
+        marks[cycle] = (tone, 255)
+        marks[cycle + 4] = (tone, 0)
+
+    def gate(s):
+        if s.cycle() in marks:
+            channel, value = marks[s.cycle()]
+            s.gate_pins = list(s.gate_pins)
+            s.gate_pins[channel] = value
+    seq.gate_update = gate
+    seq.drain(60)
+    seq.gate_update = None
 
 
 def reset_mid(seq):
@@ -734,14 +879,22 @@ def reset_mid(seq):
                  pulse_start(rng, 10, index, index + 1), pulse_start(rng, 15, index ^ 1, index ^ 1))
         seq.drain(60)
 
-    # reset with test_mode high takes the region resets straight from rst_n
+    reset_state(seq)
+
+    # resets with test_mode high take effect at the next edge, with pulses in flight
+    seq.gate_update = lambda s: s.random_gate()
     seq.test_mode = 1
-    seq.rst_n = 0
-    seq.run(2)
-    seq.rst_n = 1
-    seq.zero = None
     traffic()
-    seq.drain(40)
+    seq.drain(0)
+    for length in (1, 2, 1):
+        seq.run(rng.randrange(30, 50))
+        seq.rst_n = 0
+        seq.run(length)
+        seq.rst_n = 1
+        seq.zero = None
+        traffic()
+        seq.drain(0)
+    seq.run(120)
     seq.test_mode = 0
     seq.run(40)
 
@@ -834,6 +987,25 @@ def limits(seq):
     carry_probes(seq, SLOT_ORDER, 1)
     seq.send(pulse_start(rng, 0, 32, 34), pulse_start(rng, 7, 33, 33), pulse_start(rng, 13, 34, 34))
     seq.drain(80)
+
+    # frame sums that put the gain rounding on a tie or one step beside it
+    for tone in SLOT_ORDER:
+        seq.send(tone_freq(rng, tone, 0), tone_stark(rng, tone, 0, 0, 0))
+    seq.drain(4)
+    cases = [
+        (0x2000, 0x2000, 8191, -8191), (0x2000, 0x2000, -12345, 4097), (0xE000, 0xE000, 1, -1),
+        (0xE000, 0x2000, -3, 5), (0x0001, 0x0001, 8192, -8192), (0x0001, 0xFFFF, 8191, 8193),
+        (0xFFFF, 0x0001, -8193, -8191), (0xFFFF, 0xFFFF, 8192, -8192), (0x0001, 0x0001, 8193, -8193),
+        (0xFFFF, 0xFFFF, 8191, -8191), (0x6000, 0xA000, 7, -9), (0xA000, 0x6000, -20001, 9001),
+    ]
+    for gain_i, gain_q, sum_i, sum_q in cases:
+        tones = frame_tones((sum_i, sum_q))
+        seq.send(gain(rng, gain_i, gain_q))
+        for tone, (amplitude, _) in zip(SLOT_ORDER, tones):
+            seq.send(tone_amp(rng, tone, amplitude))
+        for tone, (_, theta) in zip(SLOT_ORDER, tones):
+            seq.send(pulse_start(rng, tone, 0, 15, theta << 14))
+        seq.drain(100)
 
 
 def main():
