@@ -1,0 +1,59 @@
+BUILD ?= build/flow
+NUM_CORES ?= 4
+export NUM_CORES
+
+RTL := rtl/yd_pkg.sv rtl/yd_hb_csd_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
+OPENROAD_COMMON := $(FLOW_COMMON) flow/setup.tcl flow/units.tcl flow/constraints/func.sdc
+
+INPUTS_synth := $(RTL) $(FLOW_COMMON) flow/synth.tcl flow/synth_report.tcl flow/setup.tcl flow/units.tcl
+INPUTS_floorplan := $(OPENROAD_COMMON) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl
+INPUTS_place := $(OPENROAD_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl
+
+OPENROAD := openroad -exit -no_init -no_splash
+
+.PHONY: synth floorplan place early check-floorplan clean-flow FORCE
+.DELETE_ON_ERROR:
+
+RESULTS := $(BUILD)/results
+
+synth: $(RESULTS)/synth.v
+floorplan: $(RESULTS)/floorplan.odb
+place: $(RESULTS)/placed.odb
+
+# a stage is redone when the hash of its inputs changes. Dates don't serve, because every
+# checkout lays the files anew.
+$(BUILD)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# each run keeps its own log, and the stage's name links to the latest.
+run = mkdir -p $(BUILD)/logs && \
+  log=$(BUILD)/logs/$(1).$$(date +%Y%m%d-%H%M%S).log && \
+  echo "$(1): $$log" && \
+  ln -sf $$(basename $$log) $(BUILD)/logs/$(1).log && \
+  { BUILD_DIR=$(BUILD) $(2) > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; }
+
+$(RESULTS)/synth.v: $(BUILD)/synth.inputs
+	@$(call run,synth,RTL_FILES="$(RTL)" yosys -c flow/synth.tcl)
+	@$(call run,synth_units,$(OPENROAD) flow/synth_report.tcl)
+	@cat $(BUILD)/reports/synth_units.txt
+
+$(RESULTS)/floorplan.odb: $(RESULTS)/synth.v $(BUILD)/floorplan.inputs
+	@$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
+	@cat $(BUILD)/reports/floorplan.txt
+
+$(RESULTS)/placed.odb: $(RESULTS)/floorplan.odb $(BUILD)/place.inputs
+	@$(call run,place,$(OPENROAD) flow/place.tcl)
+	@cat $(BUILD)/reports/place_summary.txt
+
+early: $(RESULTS)/placed.odb
+	signoff run signoff/yaqui_dds.toml -j $(NUM_CORES) --early $(RESULTS)/placed.odb --out $(BUILD)/early
+
+check-floorplan: $(RESULTS)/floorplan.odb $(RESULTS)/placed.odb
+	CHECK_DB=$(RESULTS)/floorplan.odb CHECK_STAGE=floorplan $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$(RESULTS)/placed.odb CHECK_STAGE=placed $(OPENROAD) scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,35 @@
+source flow/setup.tcl
+source flow/units.tcl
+source flow/reports.tcl
+
+load_stage floorplan
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+set_placement_padding -global -left $cell_padding -right $cell_padding
+global_placement -timing_driven -density $place_density
+write_db $results/global_placed.odb
+
+source flow/scan_stitch.tcl
+
+estimate_parasitics -placement
+buffer_ports
+
+# scan_en and test_mode are freed while the nets are repaired, since the repair skips nets
+# that case analysis holds constant and scan_en drives every scan flop
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+detailed_placement
+check_placement -verbose
+
+write_db $results/placed.odb
+write_def $results/placed.def
+
+estimate_parasitics -placement
+write_timing_reports place
+write_unit_report [ord::get_db_block] $out/reports/place_units.txt
+write_unit_placement [ord::get_db_block] $out/reports/place_unit_positions.txt

@@ -1,0 +1,44 @@
+set design yaqui_dds
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set clock_period 941
+
+# synthesis
+# lvt first: it gives the flops and the clock buffers
+set vt_list {L R SL}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set abc_driver_cell BUFx2_ASAP7_75t_L
+set abc_load_ff 3.898
+
+# floorplan
+set core_utilization 0.52
+set core_aspect 2.0
+# 2.16 um is a multiple of both the row height and the m4 track pitch, so srams placed
+# flush with the core edges sit on the m4 tracks of their pins
+set core_grid 2.16
+set core_margin 2.16
+set strip_min_width 16.0
+set region_max_density 0.60
+set macro_master fakeram_256x64
+set macro_halo 1.08
+set tap_distance 25
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_centre_span 0.5
+
+# power grid
+set rail_pitch 0.54
+set mesh_width 1.6
+set mesh_pitch 10.8
+set riser_width 0.288
+set macro_strap_width 0.6
+set macro_strap_pitch 4.0
+
+# placement
+set place_density 0.60
+set cell_padding 1
+set scan_band_height 5.4
+set signal_layers M2-M7
+set clock_layers M4-M7
+set power_layers {M8 M9}
