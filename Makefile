@@ -57,3 +57,23 @@ check-floorplan: $(RESULTS)/floorplan.odb $(RESULTS)/placed.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# generated sources and vectors must match their generators
+.PHONY: generate check-generated bench xcheck ci
+generate:
+	python3 model/sincos.py
+	python3 model/halfband.py
+	python3 tests/gen_cases.py
+
+check-generated: generate
+	git diff --exit-code -- rtl/yd_sincos_rom.sv rtl/yd_hb_csd_pkg.sv tests/cases
+
+bench:
+	signoff run signoff/yaqui_dds.toml --only design,bench --out build/bench
+
+xcheck:
+	tests/xcheck/run.sh
+
+# the test command of continuous integration
+ci:
+	scripts/ci.sh

@@ -24,6 +24,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 detailed_placement
+
+# buffers from the repair and the stitch need their supply pins tied
+global_connect
 check_placement -verbose
 
 write_db $results/placed.odb

@@ -1,0 +1,24 @@
+#!/usr/bin/env bash
+# the placed database against its constraints; a constraint that matches nothing fails too
+set -uo pipefail
+database=${1:-build/flow/results/placed.odb}
+log=${2:-build/flow/reports/check_place.log}
+mkdir -p "$(dirname "$log")"
+[ -f "$database" ] || { echo "CHECK PLACE FAIL: no database $database"; exit 1; }
+
+CHECK_DB=$database BUILD_DIR=${BUILD_DIR:-build/flow} NUM_CORES=${NUM_CORES:-4} \
+  openroad -exit -no_init -no_splash scripts/check_place.tcl >"$log" 2>&1
+status=$?
+cat "$log" | grep -E '^(FAIL|CHECK PLACE)'
+
+# sta warns, and carries on, where an sdc command names an object that does not exist
+unmatched=$(grep -E "^\[WARNING STA-[0-9]+\] [a-z ]+ '[^']*' not found\.$" "$log" || true)
+if [ -n "$unmatched" ]; then
+  echo "$unmatched" | head -10
+  echo "CHECK PLACE FAIL: constraints name objects that do not exist"
+  exit 1
+fi
+if [ $status -ne 0 ] || ! grep -q '^CHECK PLACE PASS' "$log"; then
+  echo "CHECK PLACE FAIL: see $log"
+  exit 1
+fi

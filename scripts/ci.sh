@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# the checks that every landing runs; prints one line a step and the closing count
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@" >"$out/$name.log" 2>&1; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (log: $out/$name.log)"
+    tail -n 30 "$out/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+signoff_only() {
+  # a partial run exits 0 unless a check that it ran failed; the verdict line is checked as well
+  signoff run signoff/yaqui_dds.toml --only "$1" --out "$out/$2" | tee "$out/$2.txt"
+  tail -n 1 "$out/$2.txt" | grep -Eq '^SIGNOFF (PASS|PARTIAL)'
+}
+
+step generated make -s check-generated
+step function signoff_only lock,design,bench,mutants function
+step place make -s place
+step placecheck scripts/check_place.sh
+step early make -s early
+step floorplan make -s check-floorplan
+step xcheck tests/xcheck/run.sh
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
