@@ -97,6 +97,11 @@ module yd_lane
 
   assign point = !l1_active ? '0 : l1_pos[0] ? ram_rdata[63:32] : ram_rdata[31:0];
 
+  // L2 envelope offset
+  logic [27:0] offset_base;
+
+  assign offset_base = l1_base + {{4{point[15]}}, point[15:0], 8'd0};
+
   // L2 stark products
   logic signed [22:0] lin;
   logic signed [22:0] quad;
@@ -106,7 +111,6 @@ module yd_lane
 
   logic [27:0] l2_base;
   logic [15:0] l2_env;
-  logic [15:0] l2_offset;
   logic [22:0] l2_lin;
   logic [22:0] l2_quad;
   logic [8:0] l2_pos;
@@ -118,7 +122,6 @@ module yd_lane
     if (rst) begin
       l2_base <= '0;
       l2_env <= '0;
-      l2_offset <= '0;
       l2_lin <= '0;
       l2_quad <= '0;
       l2_pos <= '0;
@@ -126,9 +129,8 @@ module yd_lane
       l2_active <= 1'b0;
       l2_amp <= '0;
     end else begin
-      l2_base <= l1_base;
+      l2_base <= offset_base;
       l2_env <= point[31:16];
-      l2_offset <= point[15:0];
       l2_lin <= lin;
       l2_quad <= quad;
       l2_pos <= l1_pos;
@@ -139,10 +141,16 @@ module yd_lane
   end
 
   // L3 phase update
-  assign wb_phase = l2_base
-                  + {{4{l2_offset[15]}}, l2_offset, 8'd0}
-                  + {{5{l2_lin[22]}}, l2_lin}
-                  + {{5{l2_quad[22]}}, l2_quad};
+  logic [27:0] lin_wide;
+  logic [27:0] quad_wide;
+  logic [27:0] phase_sum;
+  logic [27:0] phase_carry;
+
+  assign lin_wide = {{5{l2_lin[22]}}, l2_lin};
+  assign quad_wide = {{5{l2_quad[22]}}, l2_quad};
+  assign phase_sum = l2_base ^ lin_wide ^ quad_wide;
+  assign phase_carry = {(l2_base[26:0] & lin_wide[26:0]) | (l2_base[26:0] & quad_wide[26:0]) | (lin_wide[26:0] & quad_wide[26:0]), 1'b0};
+  assign wb_phase = phase_sum + phase_carry;
 
   // L3 position advance and end test
   assign wb_active = l2_active && l2_pos != l2_end;
@@ -168,11 +176,15 @@ module yd_lane
   end
 
   // L4 octant fold and table lookup
+  // The step of the cosine is the negated step, and the distance 31 - 2f is that of the
+  // inverted offset bits.
   logic [10:0] folded;
   logic [14:0] sin_base;
   logic [14:0] cos_base;
   logic signed [5:0] distance;
+  logic signed [5:0] distance_negated;
   logic signed [13:0] step;
+  logic signed [13:0] step_negated;
   logic [27:0] amp_env_sum;
 
   assign folded = l3_theta[10:0] ^ {11{l3_theta[11]}};
@@ -184,12 +196,15 @@ module yd_lane
   );
 
   assign distance = {folded[4:0], 1'b0} - 6'd31;
+  assign distance_negated = {~folded[4:0], 1'b0} - 6'd31;
   assign step = distance * 14'sd201;
+  assign step_negated = distance_negated * 14'sd201;
   assign amp_env_sum = {l3_env_high, 8'd0} + {8'd0, l3_env_low} + 28'd2048;
 
   logic [14:0] l4_sin_base;
   logic [14:0] l4_cos_base;
-  logic signed [13:0] l4_step;
+  logic [13:0] l4_step;
+  logic [13:0] l4_step_negated;
   logic [2:0] l4_octant;
   logic [15:0] l4_amp_env;
   logic l4_active;
@@ -199,6 +214,7 @@ module yd_lane
       l4_sin_base <= '0;
       l4_cos_base <= '0;
       l4_step <= '0;
+      l4_step_negated <= '0;
       l4_octant <= '0;
       l4_amp_env <= '0;
       l4_active <= 1'b0;
@@ -206,48 +222,71 @@ module yd_lane
       l4_sin_base <= sin_base;
       l4_cos_base <= cos_base;
       l4_step <= step;
+      l4_step_negated <= step_negated;
       l4_octant <= l3_theta[13:11];
       l4_amp_env <= amp_env_sum[27:12];
       l4_active <= l3_active;
     end
   end
 
-  // L5 slope products
-  // The products with the step are split at bit 7 of the step, and L6 adds the halves.
-  // The step is odd and the table values are below 2**15, so a product is never an odd
-  // multiple of 2**19. No tie can occur, and adding 2**19 rounds as the model does.
-  logic signed [15:0] sin_base_signed;
-  logic signed [15:0] cos_base_signed;
-  logic signed [6:0] step_high;
-  logic signed [7:0] step_low;
+  // L5 slope products in carry-save form
+  // Each sum of base * 2**20 + 2**19 + slope * step is reduced to a sum and a carry word,
+  // and L6 adds the two. The step is odd and the table values are below 2**15, so a product
+  // is never an odd multiple of 2**19. No tie can occur, and adding 2**19 rounds as the
+  // model does.
+  function automatic logic [1:0][35:0] slope_terms(input logic [14:0] base, input logic [14:0] slope, input logic [13:0] factor);
+    logic [15:0][35:0] rows;
+    logic [35:0] sum;
+    logic [35:0] carry;
 
-  assign sin_base_signed = signed'({1'b0, l4_sin_base});
-  assign cos_base_signed = signed'({1'b0, l4_cos_base});
-  assign step_high = l4_step[13:7];
-  assign step_low = signed'({1'b0, l4_step[6:0]});
+    // the sign row is -slope * 2**13, written as ~slope * 2**13 + 2**13
+    rows[0] = {1'b0, base, 20'd0} | 36'h80000 | (36'(factor[13]) << 13);
+    for (int i = 0; i < 13; i++)
+      rows[i + 1] = factor[i] ? 36'(slope) << i : '0;
+    rows[14] = factor[13] ? {~23'(slope), 13'd0} : '0;
+    rows[15] = '0;
 
-  logic signed [29:0] l5_sin_high;
-  logic signed [29:0] l5_cos_high;
-  logic signed [23:0] l5_sin_low;
-  logic signed [23:0] l5_cos_low;
+    // 4:2 compressor tree
+    for (int count = 16; count > 2; count /= 2) begin
+      for (int i = 0; i < count / 4; i++) begin
+        sum = rows[4 * i] ^ rows[4 * i + 1] ^ rows[4 * i + 2];
+        carry = ((rows[4 * i] & rows[4 * i + 1]) | (rows[4 * i] & rows[4 * i + 2]) | (rows[4 * i + 1] & rows[4 * i + 2])) << 1;
+        rows[2 * i] = sum ^ carry ^ rows[4 * i + 3];
+        rows[2 * i + 1] = ((sum & carry) | (sum & rows[4 * i + 3]) | (carry & rows[4 * i + 3])) << 1;
+      end
+    end
+
+    return rows[1:0];
+  endfunction
+
+  logic [1:0][35:0] sin_terms;
+  logic [1:0][35:0] cos_terms;
+
+  assign sin_terms = slope_terms(l4_sin_base, l4_cos_base, l4_step);
+  assign cos_terms = slope_terms(l4_cos_base, l4_sin_base, l4_step_negated);
+
+  logic [35:0] l5_sin_sum;
+  logic [35:0] l5_sin_carry;
+  logic [35:0] l5_cos_sum;
+  logic [35:0] l5_cos_carry;
   logic [2:0] l5_octant;
   logic [15:0] l5_amp_env;
   logic l5_active;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      l5_sin_high <= '0;
-      l5_cos_high <= '0;
-      l5_sin_low <= '0;
-      l5_cos_low <= '0;
+      l5_sin_sum <= '0;
+      l5_sin_carry <= '0;
+      l5_cos_sum <= '0;
+      l5_cos_carry <= '0;
       l5_octant <= '0;
       l5_amp_env <= '0;
       l5_active <= 1'b0;
     end else begin
-      l5_sin_high <= (30'(sin_base_signed) <<< 13) + cos_base_signed * step_high;
-      l5_cos_high <= (30'(cos_base_signed) <<< 13) - sin_base_signed * step_high;
-      l5_sin_low <= cos_base_signed * step_low + 24'sh80000;
-      l5_cos_low <= 24'sh80000 - sin_base_signed * step_low;
+      l5_sin_sum <= sin_terms[0];
+      l5_sin_carry <= sin_terms[1];
+      l5_cos_sum <= cos_terms[0];
+      l5_cos_carry <= cos_terms[1];
       l5_octant <= l4_octant;
       l5_amp_env <= l4_amp_env;
       l5_active <= l4_active;
@@ -255,13 +294,13 @@ module yd_lane
   end
 
   // L6 first-order correction
-  logic signed [35:0] sin_sum;
-  logic signed [35:0] cos_sum;
+  logic [35:0] sin_sum;
+  logic [35:0] cos_sum;
   logic signed [15:0] fine_sin;
   logic signed [15:0] fine_cos;
 
-  assign sin_sum = (36'(l5_sin_high) <<< 7) + 36'(l5_sin_low);
-  assign cos_sum = (36'(l5_cos_high) <<< 7) + 36'(l5_cos_low);
+  assign sin_sum = l5_sin_sum + l5_sin_carry;
+  assign cos_sum = l5_cos_sum + l5_cos_carry;
   assign fine_sin = sin_sum[35:20];
   assign fine_cos = cos_sum[35:20];
 

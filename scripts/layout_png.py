@@ -1,0 +1,104 @@
+"""Placement picture of a DEF, cells coloured by unit (python3 scripts/layout_png.py DEF PNG [WIDTH])."""
+
+import glob
+import os
+import re
+import struct
+import sys
+import zlib
+
+import numpy as np
+
+UNITS = [
+    (r"^g_lane\\?\[0\\?\]", (230, 80, 60)),
+    (r"^g_lane\\?\[1\\?\]", (240, 150, 50)),
+    (r"^g_lane\\?\[2\\?\]", (60, 160, 80)),
+    (r"^g_lane\\?\[3\\?\]", (40, 120, 200)),
+    (r"^u_context_rf", (150, 90, 190)),
+    (r"^u_cmd", (220, 200, 40)),
+    (r"^u_gate_io", (90, 200, 200)),
+    (r"^u_sum", (200, 90, 150)),
+    (r"^u_hb1", (120, 120, 40)),
+    (r"^u_hb2", (40, 90, 90)),
+]
+OTHER = (170, 170, 170)
+MACRO = (60, 60, 60)
+
+
+def masters():
+    sizes = {}
+    lefs = glob.glob(os.environ["FLOW_HOME"] + "/platforms/asap7/lef/*.lef")
+    for path in lefs:
+        name = None
+        for line in open(path, errors="replace"):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def parse(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    cells = re.findall(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", section)
+    blockages = []
+    if "\nBLOCKAGES" in text:
+        part = text[text.index("\nBLOCKAGES"):text.index("END BLOCKAGES")]
+        for rect in re.findall(r"PLACEMENT[^;]*?RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", part, re.S):
+            blockages.append([int(v) / units for v in rect])
+    return units, die, cells, blockages
+
+
+def write_png(path, image):
+    height, width, _ = image.shape
+    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
+    with open(path, "wb") as out:
+        out.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+
+
+def main():
+    source, target = sys.argv[1], sys.argv[2]
+    width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
+    sizes = masters()
+    units, die, cells, blockages = parse(source)
+    scale = width / (die[2] - die[0])
+    height = int(round((die[3] - die[1]) * scale))
+    image = np.full((height, width, 3), 255, dtype=np.uint8)
+    patterns = [(re.compile(pattern), np.array(colour, dtype=np.uint8)) for pattern, colour in UNITS]
+
+    def paint(x0, y0, x1, y1, colour):
+        left = int((x0 - die[0]) * scale)
+        right = max(left + 1, int((x1 - die[0]) * scale))
+        top = height - max(int((y1 - die[1]) * scale), 1)
+        bottom = height - int((y0 - die[1]) * scale)
+        image[max(top, 0):max(bottom, top + 1), max(left, 0):right] = colour
+
+    for x0, y0, x1, y1 in blockages:
+        paint(x0, y0, x1, y1, np.array((225, 225, 235), dtype=np.uint8))
+    for name, master, x, y, orient in cells:
+        w, h = sizes.get(master, (0.0, 0.0))
+        if orient in ("E", "W", "FE", "FW"):
+            w, h = h, w
+        x, y = int(x) / units, int(y) / units
+        if master.startswith("fakeram"):
+            colour = np.array(MACRO, dtype=np.uint8)
+        elif master.startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        else:
+            colour = next((c for p, c in patterns if p.search(name)), np.array(OTHER, dtype=np.uint8))
+        paint(x, y, x + w, y + h, colour)
+    write_png(target, image)
+
+
+if __name__ == "__main__":
+    main()
