@@ -48,7 +48,8 @@
       "+test=idle_tones +verilator+rand+reset+2",
       "+test=reset_mid",
       "+test=reset_random +verilator+rand+reset+2",
-      "+test=limits"
+      "+test=limits",
+      "+test=sincos_sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1008,6 +1008,66 @@ def limits(seq):
         seq.drain(100)
 
 
+def sincos_sweep(seq):
+    rng = seq.rng
+    power_up(seq, 8)
+    points = 256
+    seq.load({index: (rng.randrange(0xE000, 0x10000), 0) for index in range(points)})
+    step = 4 << 14
+    settings = {tone: {"freq": step, "amp": rng.randrange(3584, 4096), "c1": 0, "c2": 0, "channel": tone % CHANNELS}
+                for tone in range(TONES)}
+    seq.configure(settings)
+
+    def segment():
+        length = rng.randint(40, points)
+        start = rng.randrange(points - length + 1)
+        return start, start + length - 1
+
+    # The gain stays at its reset value of 1.0, so the odd phase of both filters puts every frame sum on
+    # dac_data unchanged and one LSB of any tone sample reaches the port. The four tones of a lane play
+    # the phases 4n to 4n+3 of one octant in the same frame, so they never share a table address there
+    # and a sine error of one tone cannot cancel against another in the frame sum.
+    begin = writeback(0, seq.cycle() + 8)
+    samples = (1 << 14) // 4
+    busy = set()
+    ends = {}
+    stops = {}
+    for k, tone in enumerate(SLOT_ORDER):
+        if tone < 4:
+            first = 4 * rng.randrange(samples)
+        cycle = begin + k
+        start, end = segment()
+        phase = ((first + tone // 4 - 4) << 14 | rng.getrandbits(14)) & MASK28
+        seq.at(cycle, pulse_start(rng, tone, start, end, phase))
+        busy.add(cycle)
+        ends[tone] = pulse_end(cycle, start, end)
+        stops[tone] = cycle + 4 * samples
+    busy |= set(stops.values())
+
+    # back-to-back pulses over random table segments
+    for tone in SLOT_ORDER:
+        while ends[tone] < stops[tone]:
+            target = ends[tone]
+            while target in busy:
+                target -= 4
+            start, end = segment()
+            seq.at(target, pulse_start(rng, tone, start, end))
+            busy.add(target)
+            ends[tone] = pulse_end(target, start, end)
+
+    # amplitude changes in mid-pulse
+    for tone in range(TONES):
+        for _ in range(12):
+            target = writeback(tone, rng.randrange(begin + 20, stops[tone] - 20))
+            if target not in busy:
+                seq.at(target, tone_amp(rng, tone, rng.randrange(3584, 4096)))
+                busy.add(target)
+
+    for tone in SLOT_ORDER:
+        seq.at(stops[tone], pulse_stop(rng, tone))
+    seq.drain(80)
+
+
 def main():
     runs = {
         "workload": (workload, 1),
@@ -1018,6 +1078,7 @@ def main():
         "reset_mid": (reset_mid, 6),
         "reset_random": (reset_random, 7),
         "limits": (limits, 8),
+        "sincos_sweep": (sincos_sweep, 9),
     }
     names = sys.argv[1:] or list(runs)
     for name in names:
