@@ -170,15 +170,15 @@ A tone's sample is read at L0 in cycle ``n`` and leaves the lane in the output r
    * - L1
      - SRAM read of word ``position >> 1`` (chip enable only for an active tone), gate-channel select from the lane's rebroadcast register, ``q = (v * v + 1024) >> 11``
    * - L2
-     - SRAM word out, half selected by ``position[0]`` and replaced by zero for an inactive tone; ``c1 * v`` and ``c2 * q``
+     - SRAM word out, half selected by ``position[0]`` and replaced by zero for an inactive tone; envelope offset added to phase plus frequency (pre-added at L1); ``c1 * v`` and ``c2 * q``
    * - L3
-     - new phase, position advance and end test, write-back; ``amplitude * E``
+     - new phase from three operands (one carry-save layer and one adder), position advance and end test, write-back; ``amplitude * E``
    * - L4
      - octant fold and table lookup; ``AE = (amplitude * E + 2048) >> 12``
    * - L5
-     - slope products of the first-order correction
+     - slope products of the first-order correction, in carry-save form
    * - L6
-     - corrected sine and cosine, unfolded to the full circle
+     - carry-propagate add of the corrected sine and cosine, unfolded to the full circle
    * - L7
      - ``AE * cos`` and ``AE * sin``, split into partial products
    * - L8
@@ -344,6 +344,63 @@ Scan
 ----
 
 Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low; the flow replaces every flop with an ``SDFH`` scan flop and stitches the chains by location after placement. The synchronizer flops have an asynchronous clear and stay out of the chains, and no chain ends on the synchronizer's first stage. ``scan_en`` is the shift enable and the clock gates' test enable.
+
+Size and margins
+----------------
+
+The plan estimated 53,500 cells. The first synthesis (run r01, commit 033fac0) gave 78,398 cells, 12,535 um2 with the four SRAMs, and that figure is the planned size from then on. Each lane maps to about 12,700 cells, because every wide product is split over two stages and every register resets, while the context file, with 4:1 read muxes, maps to 7,781 cells rather than the 17,000 estimated for 16:1 muxes. The specification's ceiling of 107,000 cells leaves 37% of margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate (cells)
+     - First synthesis (cells)
+   * - lanes (4)
+     - 28,000
+     - 50,792
+   * - context file
+     - 17,000
+     - 7,781
+   * - summation and interpolation
+     - 4,500
+     - 16,233
+   * - command, gate front end and top
+     - 4,000
+     - 3,588
+   * - total
+     - 53,500
+     - 78,398
+
+Outline. The swap to scan flops raises the cell and macro area to 13,051 um2. At 52% utilization the core needs 25,100 um2, which at 2:1 is 224.0 by 112.0 um. Both sides are rounded up to 2.16 um, a multiple of the row height and of the M4 track pitch, so that an SRAM placed flush with a core edge sits on the tracks of its pins. The core is 224.64 by 112.32 um (51.7% utilization, 52.2% with taps) inside a die of 233.28 by 116.64 um. The core is taller than two SRAMs (84 um) by 28.3 um, so the two SRAMs of a column are stacked against the north and south edges, and the gap between them is blocked for cells and left to the router.
+
+Port budgets. The external delay leaves the rest of the period, less the 28 ps setup uncertainty and the 5% derate on the inside path, to the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - External delay
+     - Left inside the block
+     - Inside path
+   * - command link, north
+     - 423 ps (45%)
+     - 490 ps
+     - input pin to the skid-buffer flops, ``cmd_ready`` flop to pin
+   * - gate feedforward, west
+     - 612 ps (65%)
+     - 301 ps
+     - input pin to the gate input register, flag flops to pins
+   * - DAC output, east
+     - 376 ps (40%)
+     - 537 ps
+     - output register to pin
+   * - scan and test ports in ``func``
+     - 470 ps (50%)
+     - 443 ps
+     - static in use
+
+The gate interface is the tightest, so its registers sit in the west strip next to the pins and nothing but a buffer lies between a pin and its flop.
 
 Floorplan
 ---------

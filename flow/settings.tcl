@@ -7,6 +7,10 @@ set clock_period 941
 set vt_list {L R SL}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set abc_driver_cell BUFx2_ASAP7_75t_L
+# abc sees every flop output and module input at time 0 and knows no setup, uncertainty or
+# derate, so it is given the period less those (28 ps uncertainty, about 110 ps of scan-flop
+# clock-to-output and setup, 47 ps of derate and about 60 ps of wire): 700 ps
+set abc_delay_target 700
 set abc_load_ff 3.898
 
 # floorplan

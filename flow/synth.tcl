@@ -51,8 +51,7 @@ set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell $abc_driver_cell"
 puts $constraints "set_load $abc_load_ff"
 close $constraints
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -D $clock_period \
-  -constr $out/abc.constr {*}$liberty_args {*}$dont_use_args
+abc -D $abc_delay_target -constr $out/abc.constr {*}$liberty_args {*}$dont_use_args
 splitnets
 opt_clean -purge
 

@@ -10,11 +10,14 @@ proc fail {message} {
 }
 
 read_db $database
-foreach sdc {func shift} {
-  puts "reading flow/constraints/$sdc.sdc"
-  read_sdc flow/constraints/$sdc.sdc
+set constraints flow/constraints
+if {[info exists ::env(CHECK_SDC_DIR)]} {
+  set constraints $::env(CHECK_SDC_DIR)
 }
-read_sdc flow/constraints/func.sdc
+foreach sdc {shift func} {
+  puts "reading $constraints/$sdc.sdc"
+  read_sdc $constraints/$sdc.sdc
+}
 source $::platform_dir/setRC.tcl
 estimate_parasitics -placement
 

@@ -1,0 +1,38 @@
+Runs
+====
+
+Every run of the flow that decided something, in order. Slacks are at the slow corner (SS) for setup and the fast corner (FF) for hold, with 5% derates and the specification's uncertainty; before the clock tree the clock is ideal and hold has no meaning. Overflow is global-route overflow, DRC the count of routing or deck violations; a dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Design area (um2)
+     - Record
+   * - r01
+     - 033fac0
+     - placement
+     - -87.3
+     - -2,700
+     - 
+     - 
+     - 
+     - 13,106
+     - ``r01-r02-first-placement.rst``
+   * - r02
+     - 033fac0
+     - placement
+     - -62.4
+     - -1,321
+     - 
+     - 
+     - 
+     - 13,196
+     - ``r01-r02-first-placement.rst``
