@@ -36,3 +36,13 @@ Every run of the flow that decided something, in order. Slacks are at the slow c
      - 
      - 13,196
      - ``r01-r02-first-placement.rst``
+   * - r03
+     - ecaa1c7
+     - placement
+     - -29.4
+     - -380
+     - 
+     - 
+     - 
+     - 12,373
+     - ``r03-abc-target.rst``

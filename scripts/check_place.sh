@@ -6,10 +6,13 @@ log=${2:-build/flow/reports/check_place.log}
 mkdir -p "$(dirname "$log")"
 [ -f "$database" ] || { echo "CHECK PLACE FAIL: no database $database"; exit 1; }
 
-CHECK_DB=$database BUILD_DIR=${BUILD_DIR:-build/flow} NUM_CORES=${NUM_CORES:-4} \
-  openroad -exit -no_init -no_splash scripts/check_place.tcl >"$log" 2>&1
-status=$?
-cat "$log" | grep -E '^(FAIL|CHECK PLACE)'
+status=0
+: >"$log"
+for mode in shift func; do
+  CHECK_DB=$database CHECK_MODE=$mode BUILD_DIR=${BUILD_DIR:-build/flow} NUM_CORES=${NUM_CORES:-4} \
+    openroad -exit -no_init -no_splash scripts/check_place.tcl >>"$log" 2>&1 || status=1
+done
+grep -E '^(FAIL|CHECK PLACE)' "$log"
 
 # sta warns, and carries on, where an sdc command names an object that does not exist
 unmatched=$(grep -E "^\[WARNING STA-[0-9]+\] [a-z ]+ '[^']*' not found\.$" "$log" || true)
@@ -18,7 +21,7 @@ if [ -n "$unmatched" ]; then
   echo "CHECK PLACE FAIL: constraints name objects that do not exist"
   exit 1
 fi
-if [ $status -ne 0 ] || ! grep -q '^CHECK PLACE PASS' "$log"; then
+if [ $status -ne 0 ] || [ "$(grep -c '^CHECK PLACE PASS' "$log")" -ne 2 ]; then
   echo "CHECK PLACE FAIL: see $log"
   exit 1
 fi

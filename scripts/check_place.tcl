@@ -14,22 +14,25 @@ set constraints flow/constraints
 if {[info exists ::env(CHECK_SDC_DIR)]} {
   set constraints $::env(CHECK_SDC_DIR)
 }
-foreach sdc {shift func} {
-  puts "reading $constraints/$sdc.sdc"
-  read_sdc $constraints/$sdc.sdc
-}
+set mode $::env(CHECK_MODE)
+puts "reading $constraints/$mode.sdc"
+read_sdc $constraints/$mode.sdc
 source $::platform_dir/setRC.tcl
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
 
 # unconstrained endpoints in func
-sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints
-set report [sta::redirect_string_end]
-if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $report -> count]} {
-  fail "$count unconstrained endpoints in func"
-  puts [string range $report 0 600]
+# in shift, sta leaves the registers behind clock gates with their test enable at 1 untimed
+# (it passes no edge through such a gate), so only func is held to this
+if {$mode eq "func"} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints
+  set report [sta::redirect_string_end]
+  if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $report -> count]} {
+    fail "$count unconstrained endpoints in func"
+    puts [string range $report 0 600]
+  }
 }
 
 # macros inside the core, on the grid, fixed, apart

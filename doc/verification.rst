@@ -1,0 +1,89 @@
+Verification
+============
+
+The block is verified against a bit-exact reference model (``model/yd_model.py``), written from the specification and the interface description. The model is a cycle simulation of the block's registers and predicts ``cmd_ready``, ``dac_valid``, ``dac_data``, ``gate_active`` and ``gate_frame`` in every cycle, including the cycles around reset. ``tests/gen_cases.py`` drives the model with each run's stimulus and writes the inputs and expected outputs of every cycle into ``tests/cases/NAME.hex``. The testbench (``tb/yaqui_dds_tb.sv``) replays the inputs at the falling edge and compares every output at the rising edge, in every cycle in which the model knows the value. The benches use the project's model of the SRAM macro (``tb/fakeram_256x64.sv``), which replaces the word on a write and gives unknown read data after a cycle with ``ce_in`` low.
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+     - Review rows
+   * - ``workload``
+     - sustained 16-tone workload with chirped envelopes and changing gate samples; throughput figure; activity for power
+     - R5, N2
+   * - ``gate_steps``
+     - gate-voltage steps on all eight channels, latency figure measured against the same run without the step
+     - R5
+   * - ``collisions``
+     - commands to tones in flight, two commands to one tone, pulse start on an active tone and in the end-point write-back, pulse end, end before start, end equal to start, stop on active and idle tones, unknown opcodes, every end-point bit
+     - N2
+   * - ``envelope``
+     - only even points, then only odd points, then pulses over both; point writes while tones are active
+     - R2
+   * - ``idle_tones``
+     - tones idle for many frames before their first pulse, from a random start state
+     - R3
+   * - ``reset_mid``
+     - resets of minimum length in mid-traffic, during point writes at every offset from the read cycle, a word offered in the first cycle after reset, reset values of every context field, resets through ``test_mode``
+     - R1, R6, N1
+   * - ``reset_random``
+     - a minimum-length reset from a random start state, then traffic
+     - R1
+   * - ``limits``
+     - full-scale and saturating outputs, gains at their limits, gain rounding ties, phase wrap, extreme Stark coefficients and samples, ``gate_valid`` low
+     -
+   * - ``sincos_sweep``
+     - every lane passes all 16,384 phases with varied amplitudes
+     -
+
+At commit 3276563 the bench passes all nine runs in 0.33 s of simulation, with 100% of lines and 100% of branches covered and no exclusion. The figures are 4.0 tone samples per cycle and 28 cycles of latency.
+
+Mutants
+-------
+
+``signoff`` draws 30 mutants over all modules and 20 in control logic. The runs catch 28 of the 30 and all 20 (commit 3276563). Three other draws (``--seed 2`` and ``--seed 3``, and the draw before the sweep run) left no survivor that an input can expose. The two survivors of the default draw change no output, for the reasons below, and the tool's proof did not finish within its minute:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no input exposes it
+   * - lane 1, ``l6_sin`` loses its reset
+     - ``l6_sin`` is used only in products with ``l6_amp_env``, which resets on the same edge, so the products are zero either way. From the next edge ``l6_sin`` loads from the cleared L5 registers in both designs.
+   * - lane 3, ``cos_terms``, bit 4 of row 1 stuck at 0 before the first sum
+     - Row 1 is always the sine table value, because the negated step is odd. The stuck bit moves the compressor total by 16, but over all 864 table addresses at which that bit is set, the low 20 bits of the total lie at least 225 away from a rounding boundary, so the rounded cosine never changes.
+
+The sweep run catches its mutant (bit 10 of the second compressor of the first level in ``sin_terms``) through two of the eight samples of the one table address that it changes. That catch depends on the run's drawn amplitudes, and about a third of random draws would miss it.
+
+Project checks
+--------------
+
+These checks are the project's own. Each was seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+     - Bad input it was seen to fail on
+   * - ``tests/xcheck/run.sh``
+     - four-state Icarus simulation from all unknowns: the four control outputs are 0 while ``rst_n`` is low and never unknown after, and ``dac_data`` is known from cycle 0
+     - the context file's static clock-gate enable without the OR with reset (``dac_data`` unknown from cycle 24), and ``gate_active`` without its port gating
+   * - ``scripts/check_place.sh``
+     - no unconstrained endpoint in ``func``, no constraint that names a missing object in either mode, macros inside the core, fixed, on the grid and apart, every supply pin on its net, both supply grids connected
+     - the first placement of this flow, with 8,668 supply pins of repair buffers untied, and a copy of the ``func`` constraints naming a missing port
+   * - ``scripts/check_floorplan.tcl``
+     - utilization, the 2:1 outline, keep-outs, pin sides, macro orientation and edges, scan flops and chains, signal and supply layers
+     - a DEF with one west SRAM turned to R0 and moved off the north edge, and ``gate_valid`` moved to the east edge (6 failures)
+   * - ``make check-generated``
+     - the sine table, CSD package and vectors equal their generators' output
+     - the sine table scale changed in its generator (the ROM and every vector file differ from the committed ones)
+
+Not run
+-------
+
+Gate-level simulation, equivalence, crossings, structure, and every layout, timing and deck check of ``signoff`` need the routed design, which does not exist yet. No scan shift simulation has been run. The model and the bench share the specification, so a fault in the specification itself is not found by comparing them.
