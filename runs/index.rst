@@ -46,3 +46,13 @@ Every run of the flow that decided something, in order. Slacks are at the slow c
      - 
      - 12,373
      - ``r03-abc-target.rst``
+   * - r04
+     - c6f1867, repair added
+     - placement
+     - +0.4
+     - 0
+     - 
+     - 
+     - 
+     - 12,935
+     - ``r04-placement-repair.rst``
