@@ -31,3 +31,5 @@ r04 asked whether the violations of r02 are a matter for the RTL and synthesis o
 The resizer closed every path of r04, including the SRAM-to-``l2_base`` paths that lead both runs (``g_lane[0].u_lane.l2_base[25]_reg/D``, +0.43 ps), for 4.5% more area than r03 before its own repair. The flow keeps the synthesis of r03, which is smaller and meets the trial target without repair, and leaves setup repair to the stage after the clock tree, where the clock arrivals are real. r04 shows that the remaining 29 ps are within the resizer's reach.
 
 Not run: clock tree, routing and sign-off checks.
+
+.. image:: r04/placed.png
