@@ -42,4 +42,6 @@ The floorplan came out at 220.32 by 110.16 um (50.3% utilization, 50.8% with tap
 
 .. image:: r03/placed.png
 
+The same flow from a clean clone of commit 4e5c78f, as continuous integration runs it, gave 72,309 cells again and WNS -29.5 ps with TNS -206 ps. The worst slack repeats within 0.1 ps. The total differs because timing-driven placement is not repeatable to the last cell across runs.
+
 Not run: clock tree, routing and every sign-off check after placement.
