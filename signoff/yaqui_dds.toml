@@ -26,3 +26,20 @@ reason = "scan flops and chains are inserted by the flow after synthesis; the RT
 
 [power]
 workload = "test=workload"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is the asynchronous reset; it reaches only the clear and set pins of the two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "with test_mode high the tester drives every region reset from rst_n directly, so reset is not synchronized in shift"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]"]
+reason = "bits 55 to 52 of a command word belong to no field of any opcode"
