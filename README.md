@@ -45,6 +45,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | generated files | `make check-generated` | a sine table, CSD package or vector file that differs from its generator's output |
 | function | `signoff run signoff/yaqui_dds.toml --only lock,design,bench,mutants` | any failed check |
 | flow to placement | `make place` | a crash, an illegal placement |
+| size | `signoff run signoff/yaqui_dds.toml --only size` | a synthesized netlist over 1.5 times the planned cells |
 | placement check | `scripts/check_place.sh` | an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an untied supply pin |
 | early sign-off | `make early` | a failed constraint or tap check |
 | floorplan check | `make check-floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, scan flops, routing layers |
