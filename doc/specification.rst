@@ -348,7 +348,7 @@ Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. In the RTL ``s
 Size and margins
 ----------------
 
-The plan estimated 53,500 cells. The first synthesis (run r01, commit 033fac0) gave 78,398 cells, 12,535 um2 with the four SRAMs, and that figure is the planned size from then on. Each lane maps to about 12,700 cells, because every wide product is split over two stages and every register resets, while the context file, with 4:1 read muxes, maps to 7,781 cells rather than the 17,000 estimated for 16:1 muxes. The specification's ceiling of 107,000 cells leaves 37% of margin.
+The plan estimated 53,500 cells. The first synthesis (run r01, commit 033fac0) gave 78,398 cells, 12,535 um2 with the four SRAMs, and the planned size was corrected to it. The restructured lane of commit c6f1867, mapped with a delay target for ABC (run r03, commit ecaa1c7), gives 72,309 cells. Each lane maps to about 12,700 cells, because every wide product is split over two stages and every register resets, while the context file, with 4:1 read muxes, maps to 7,781 cells rather than the 17,000 estimated for 16:1 muxes. The specification's ceiling of 107,000 cells leaves 37% of margin.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +372,7 @@ The plan estimated 53,500 cells. The first synthesis (run r01, commit 033fac0) g
      - 53,500
      - 78,398
 
-Outline. The swap to scan flops raises the cell and macro area to 13,051 um2. At 52% utilization the core needs 25,100 um2, which at 2:1 is 224.0 by 112.0 um. Both sides are rounded up to 2.16 um, a multiple of the row height and of the M4 track pitch, so that an SRAM placed flush with a core edge sits on the tracks of its pins. The core is 224.64 by 112.32 um (51.7% utilization, 52.2% with taps) inside a die of 233.28 by 116.64 um. The core is taller than two SRAMs (84 um) by 28.3 um, so the two SRAMs of a column are stacked against the north and south edges, and the gap between them is blocked for cells and left to the router.
+Outline. After the change of synthesis in run r03 the netlist has 72,309 cells, and with scan flops and macros it covers 12,220 um2. At 52% utilization the core needs 23,500 um2, which at 2:1 is 216.8 by 108.4 um. The height is rounded up to 2.16 um, a multiple of the row height and of the M4 track pitch, so that an SRAM placed flush with a core edge sits on the tracks of its pins, and the width is twice the height. The core is 220.32 by 110.16 um (50.3% utilization, 50.8% with taps) inside a die of 228.96 by 114.48 um. The core is taller than two SRAMs (84 um) by 26.2 um, so the two SRAMs of a column are stacked against the north and south edges, and the gap between them is blocked for cells and left to the router.
 
 Port budgets. The external delay leaves the rest of the period, less the 28 ps setup uncertainty and the 5% derate on the inside path, to the block:
 
