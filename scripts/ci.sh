@@ -34,6 +34,7 @@ step function signoff_only lock,design,bench,mutants function
 step place make -s place
 step size signoff_only size size
 step placecheck scripts/check_place.sh
+step targets scripts/targets.sh build/flow/results/placed.odb
 step early make -s early
 step floorplan make -s check-floorplan
 step xcheck tests/xcheck/run.sh

@@ -19,7 +19,9 @@ The picture is the placement of run r03: lanes in red, orange, green and blue, t
 | setup at SS, placed, ideal clock | WNS no worse than -47 ps (trial target) | -29.4 ps (TNS -380 ps) | r03, ecaa1c7 |
 | utilization at floorplan | 52% | 50.3% (50.8% with taps) | r03, ecaa1c7 |
 | outline | 2:1, long north and south edges | core 220.32 by 110.16 um | r03, ecaa1c7 |
-| SLVT share | at most 32% of cells | 17.2% at synthesis | r03, ecaa1c7 |
+| SLVT share | at most 32% of cells | 12.9% of placed cells (17.2% at synthesis) | r03, ecaa1c7 |
+| context file, placed area | reported | 1,166 um2 in 7,567 cells | r03, ecaa1c7 |
+| context file, worst read-port slack | reported | +578.7 ps at SS, placed, ideal clock | r03, ecaa1c7 |
 | setup and hold, routed, SS and FF, 5% OCV | no negative slack | not run | |
 | static IR drop per rail | 2.5% | not run | |
 | DRC and LVS | no class beyond a stock block's | not run | |
@@ -47,6 +49,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | flow to placement | `make place` | a crash, an illegal placement |
 | size | `signoff run signoff/yaqui_dds.toml --only size` | a synthesized netlist over 1.5 times the planned cells |
 | placement check | `scripts/check_place.sh` | an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an untied supply pin |
+| targets | `scripts/targets.sh build/flow/results/placed.odb` | utilization, 2:1 outline or SLVT share out of bounds, or a figure that cannot be measured |
 | early sign-off | `make early` | a failed constraint or tap check |
 | floorplan check | `make check-floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, scan flops, routing layers |
 | four-state reset | `tests/xcheck/run.sh` | an unknown control output after a minimum-length reset |
