@@ -77,3 +77,33 @@ xcheck:
 # the test command of continuous integration
 ci:
 	scripts/ci.sh
+
+# clock tree, routing and the final layout
+INPUTS_cts := $(OPENROAD_COMMON) flow/cts.tcl flow/reports.tcl flow/stage_reports.tcl
+INPUTS_route := $(OPENROAD_COMMON) flow/route.tcl flow/reports.tcl flow/stage_reports.tcl
+INPUTS_final := $(OPENROAD_COMMON) flow/final.tcl flow/reports.tcl flow/stage_reports.tcl flow/stream_gds.py
+
+.PHONY: cts route final
+
+cts: $(RESULTS)/cts.odb
+route: $(RESULTS)/routed.odb
+final: $(RESULTS)/final.gds
+
+$(RESULTS)/cts.odb: $(RESULTS)/placed.odb $(BUILD)/cts.inputs
+	@$(call run,cts,$(OPENROAD) flow/cts.tcl)
+	@cat $(BUILD)/reports/cts_corners.txt $(BUILD)/reports/cts_hold_buffers.txt
+
+$(RESULTS)/routed.odb: $(RESULTS)/cts.odb $(BUILD)/route.inputs
+	@$(call run,route,$(OPENROAD) flow/route.tcl)
+	@cat $(BUILD)/reports/route_summary.txt
+
+$(RESULTS)/final.odb: $(RESULTS)/routed.odb $(BUILD)/final.inputs
+	@$(call run,final,$(OPENROAD) flow/final.tcl)
+
+$(RESULTS)/final.gds: $(RESULTS)/final.odb
+	@$(call run,gds,klayout -zz -rd results=$(abspath $(RESULTS)) -rd platform=$(FLOW_HOME)/platforms/asap7 -r flow/stream_gds.py)
+
+# scan shift through every chain of the placed design
+.PHONY: scan-flush
+scan-flush:
+	tests/scan/run.sh $(RESULTS)/placed.odb

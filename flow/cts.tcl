@@ -1,0 +1,145 @@
+source flow/setup.tcl
+source flow/reports.tcl
+source flow/stage_reports.tcl
+
+load_stage placed
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_wire_rc -clock -layer $clock_wire_layer
+
+# the tree builder would give the srams a macro tree of their own, clocked well ahead of the
+# flops, so they leave the clock net here and join the register tree once it is built
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    [$inst findITerm clk] disconnect
+    lappend srams $inst
+  }
+}
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -repair_clock_nets
+
+# leaf buffers of the ungated tree, those whose nets reach flop clock pins
+set leaves {}
+set nets [list [$block findNet clk]]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend next [$pin getNet]
+          }
+        }
+      } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        dict set leaves [$net getName] $net
+      }
+    }
+  }
+  set nets $next
+}
+
+# each sram gets a buffer of its own, driven from the net that feeds the nearest leaf buffer,
+# so it sits at the leaves' depth
+set buffers_at_srams {}
+set pins_at_buffers {}
+foreach sram $srams {
+  set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  set distance 1e12
+  dict for {name net} $leaves {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$d < $distance} {
+      set distance $d
+      set nearest [$driver getInst]
+    }
+  }
+  foreach input [$nearest getITerms] {
+    if {[$input isInputSignal]} {
+      set parent [$input getNet]
+    }
+  }
+  set name clkbuf_sram_[llength $buffers_at_srams]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  lappend buffers_at_srams $buffer
+  dict set pins_at_buffers $name [get_full_name [get_pins [$sram getName]/clk]]
+  puts [format "sram clock: %s from %s, %.1f um away" [$sram getName] [$nearest getName] \
+    [expr {$distance / [$block getDbUnitsPerMicron]}]]
+}
+
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+estimate_parasitics -placement
+
+# budgets count from the tree's mean arrival, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc flow/constraints/func.sdc
+
+# the sram buffer drive that lands nearest the mean register arrival at the slow corner
+foreach buffer $buffers_at_srams {
+  set pin [dict get $pins_at_buffers [$buffer getName]]
+  set best ""
+  set best_offset 1e9
+  foreach master $clock_buffers {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    lassign [sram_clock_offsets] means offsets
+    set offset [expr {abs([dict get $offsets $pin slow])}]
+    if {$offset < $best_offset} {
+      set best_offset $offset
+      set best $master
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $best]
+  estimate_parasitics -placement
+  puts [format "sram clock: %s %s, %.1f ps from the mean" [$buffer getName] $best [expr {$best_offset * 1e12}]]
+}
+
+write_clock_reports cts_tree
+write_corner_slack $out/reports/cts_tree_corners.txt
+report_to $out/reports/cts_tree_worst_paths.txt report_checks -path_delay max -scenes slow \
+  -group_path_count 10 -endpoint_path_count 1 -format end
+
+repair_timing -setup -setup_margin $setup_margin
+set before_hold {}
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin
+write_hold_buffers $out/reports/cts_hold_buffers.txt $before_hold
+
+detailed_placement
+global_connect
+check_placement -verbose
+
+write_db $results/cts.odb
+
+estimate_parasitics -placement
+write_timing_reports cts
+write_clock_reports cts
+write_corner_slack $out/reports/cts_corners.txt
+write_cell_count $out/reports/cts_cells.txt
