@@ -79,6 +79,12 @@ These checks are the project's own. Each was seen to fail on a bad input.
    * - ``scripts/check_floorplan.tcl``
      - utilization, the 2:1 outline, keep-outs, pin sides, macro orientation and edges, scan flops and chains, signal and supply layers
      - a DEF with one west SRAM turned to R0 and moved off the north edge, and ``gate_valid`` moved to the east edge (6 failures)
+   * - ``tests/scan/run.sh``
+     - scan shift at 10 ns through all eight chains of the placed netlist, with length and polarity traced from the netlist and checked against the stitch report
+     - a netlist with the SI pins of two flops in different chains swapped (chains 3 and 4 fail), and one with a flop's SE moved to ``cmd_valid`` (chain 4 fails)
+   * - ``scripts/targets.sh``
+     - utilization within 2 points of 52%, the 2:1 outline, the SLVT share at most 32%, the context file's placed area and its worst read-port slack
+     - DEF copies with five rows removed (aspect 2.025), 2,000 extra buffers (utilization 54.6%), 16,000 cells turned SLVT (35.3%), the context file renamed (its figures unmeasurable)
    * - ``make check-generated``
      - the sine table, CSD package and vectors equal their generators' output
      - the sine table scale changed in its generator (the ROM and every vector file differ from the committed ones)
@@ -86,4 +92,4 @@ These checks are the project's own. Each was seen to fail on a bad input.
 Not run
 -------
 
-Gate-level simulation, equivalence, crossings, structure, and every layout, timing and deck check of ``signoff`` need the routed design, which does not exist yet. No scan shift simulation has been run. The model and the bench share the specification, so a fault in the specification itself is not found by comparing them.
+Equivalence, crossings, structure, and every layout, timing and deck check of ``signoff`` need the routed design, which does not exist yet. Gate-level simulation has passed on the synthesized netlist only (``signoff --only gatesim``, every run from three random starts and from all ones); its final-netlist half needs the routed database. The scan flush checks shifting only, with zero delays and no capture cycle. The model and the bench share the specification, so a fault in the specification itself is not found by comparing them.

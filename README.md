@@ -32,7 +32,7 @@ The design is not signed off. Placement is the last stage run so far; clock tree
 
 Closed: the specification (`doc/specification.rst`), the interface and ordering rules (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model (`model/yd_model.py`), the full RTL at four lanes, the self-checking testbench with eight runs, coverage and mutants, the four-state reset check, and the flow through placement with its checks.
 
-Open: scan chains are stitched but not yet flushed in simulation, no clock tree, routing, hold repair or GDS, no power or IR-drop analysis, and no RTL freeze. The design is one flat level, so flat timing across a hierarchy does not apply.
+Open: the clock tree, routing and final stages have scripts (`make cts route final`) but no finished run yet, and there is no GDS, no power or IR-drop analysis, no whole `signoff` run and no RTL freeze. The scan flush (`make scan-flush`) passes on the placed netlist. The design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Tools
 
