@@ -56,3 +56,13 @@ Every run of the flow that decided something, in order. Slacks are at the slow c
      - 
      - 12,935
      - ``r04-placement-repair.rst``
+   * - r05
+     - ea763d4
+     - global route (detailed route stopped)
+     - -0.12
+     - -0.12
+     - +9.8
+     - 0
+     - 12,247 after the first pass
+     - 12,776
+     - ``r05-clock-tree-global-route.rst``
