@@ -22,7 +22,7 @@ The picture is the placement of run r03: lanes in red, orange, green and blue, t
 | SLVT share | at most 32% of cells | 12.9% of placed cells (17.2% at synthesis) | r03, ecaa1c7 |
 | context file, placed area | reported | 1,166 um2 in 7,567 cells | r03, ecaa1c7 |
 | context file, worst read-port slack | reported | +578.7 ps at SS, placed, ideal clock | r03, ecaa1c7 |
-| setup and hold, routed, SS and FF, 5% OCV | no negative slack | not run | |
+| setup and hold, SS and FF, 5% OCV | no negative slack | after global route: setup -0.12 ps (SS), hold +9.8 ps (FF); not routed | r05, ea763d4 |
 | static IR drop per rail | 2.5% | not run | |
 | DRC and LVS | no class beyond a stock block's | not run | |
 
@@ -32,7 +32,7 @@ The design is not signed off. Placement is the last stage run so far; clock tree
 
 Closed: the specification (`doc/specification.rst`), the interface and ordering rules (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model (`model/yd_model.py`), the full RTL at four lanes, the self-checking testbench with eight runs, coverage and mutants, the four-state reset check, and the flow through placement with its checks.
 
-Open: the clock tree, routing and final stages have scripts (`make cts route final`) but no finished run yet, and there is no GDS, no power or IR-drop analysis, no whole `signoff` run and no RTL freeze. The scan flush (`make scan-flush`) passes on the placed netlist. The design is one flat level, so flat timing across a hierarchy does not apply.
+Open: the clock tree and global route are run (r05: setup -0.12 ps at SS after global route, hold +9.8 ps at FF, no overflow), but detailed route was stopped after its first pass with 12,247 violations, so there is no routed database, GDS, power or IR-drop analysis, no whole `signoff` run and no RTL freeze. The scan flush (`make scan-flush`) passes on the placed netlist. The design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Tools
 
