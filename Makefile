@@ -1,5 +1,5 @@
 BUILD ?= build/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 export NUM_CORES
 
 RTL := rtl/yd_pkg.sv rtl/yd_hb_csd_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -79,13 +79,16 @@ ci:
 	scripts/ci.sh
 
 # clock tree, routing and the final layout
-INPUTS_cts := $(OPENROAD_COMMON) flow/cts.tcl flow/reports.tcl flow/stage_reports.tcl
-INPUTS_route := $(OPENROAD_COMMON) flow/route.tcl flow/reports.tcl flow/stage_reports.tcl
-INPUTS_final := $(OPENROAD_COMMON) flow/final.tcl flow/reports.tcl flow/stage_reports.tcl flow/stream_gds.py
+INPUTS_cts := $(OPENROAD_COMMON) flow/settings_cts.tcl flow/cts.tcl flow/reports.tcl flow/stage_reports.tcl
+ROUTE_COMMON := $(OPENROAD_COMMON) flow/settings_cts.tcl flow/settings_route.tcl flow/reports.tcl flow/stage_reports.tcl
+INPUTS_groute := $(ROUTE_COMMON) flow/groute.tcl
+INPUTS_route := $(ROUTE_COMMON) flow/route.tcl
+INPUTS_final := $(ROUTE_COMMON) flow/final.tcl flow/stream_gds.py
 
-.PHONY: cts route final
+.PHONY: cts groute route final
 
 cts: $(RESULTS)/cts.odb
+groute: $(RESULTS)/global_route.odb
 route: $(RESULTS)/routed.odb
 final: $(RESULTS)/final.gds
 
@@ -93,7 +96,11 @@ $(RESULTS)/cts.odb: $(RESULTS)/placed.odb $(BUILD)/cts.inputs
 	@$(call run,cts,$(OPENROAD) flow/cts.tcl)
 	@cat $(BUILD)/reports/cts_corners.txt $(BUILD)/reports/cts_hold_buffers.txt
 
-$(RESULTS)/routed.odb: $(RESULTS)/cts.odb $(BUILD)/route.inputs
+$(RESULTS)/global_route.odb: $(RESULTS)/cts.odb $(BUILD)/groute.inputs
+	@$(call run,groute,$(OPENROAD) flow/groute.tcl)
+	@cat $(BUILD)/reports/groute_summary.txt $(BUILD)/reports/route_repaired_corners.txt
+
+$(RESULTS)/routed.odb: $(RESULTS)/global_route.odb $(BUILD)/route.inputs
 	@$(call run,route,$(OPENROAD) flow/route.tcl)
 	@cat $(BUILD)/reports/route_summary.txt
 

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/reports.tcl
 source flow/stage_reports.tcl
+source flow/settings_cts.tcl
 
 load_stage placed
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -1,6 +1,8 @@
 source flow/setup.tcl
 source flow/reports.tcl
 source flow/stage_reports.tcl
+source flow/settings_cts.tcl
+source flow/settings_route.tcl
 
 set ::clock_tree_built 1
 load_stage routed

@@ -46,27 +46,3 @@ set scan_band_height 5.4
 set signal_layers M2-M7
 set clock_layers M4-M7
 set power_layers {M8 M9}
-
-# clock tree
-# the platform estimates clock wires at 51 ohm/um, and the trunks run on m5 with 19
-set clock_wire_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_cluster_size 20
-set clock_cluster_diameter 40
-set setup_margin 10
-set hold_margin 10
-
-# routing
-set route_adjustment 0.25
-set route_congestion_iterations 30
-set route_overflow_limit 0
-
-# final
-# the filler needs fill of every vt, since a gap takes the implant of its neighbours
-set fill_cells {}
-foreach vt $vt_list {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}

@@ -1,0 +1,12 @@
+# clock tree and repair settings, read by the clock-tree stage and every stage after it.
+# They live apart from flow/settings.tcl so that a change here redoes only those stages.
+
+# clock tree
+# the platform estimates clock wires at 51 ohm/um, and the trunks run on m5 with 19
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set setup_margin 10
+set hold_margin 10
