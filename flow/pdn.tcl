@@ -7,14 +7,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch \
-  -offset [expr {$mesh_pitch / 4}] -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch \
-  -offset [expr {$mesh_pitch / 4}] -extend_to_boundary
-# narrow m7 risers under the m9 straps take the stacks from the rails. A stack from m2
-# straight to m9 would cross the m8 straps, and pdngen leaves every rail under them open.
-add_pdn_stripe -grid core -layer M7 -width $riser_width -pitch $mesh_pitch \
-  -offset [expr {$mesh_pitch / 4 + ($mesh_width - $riser_width) / 2}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_m8_width -pitch $mesh_m8_pitch \
+  -offset [expr {$mesh_m8_pitch / 4}] -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $mesh_m9_width -pitch $mesh_m9_pitch \
+  -offset [expr {$mesh_m9_pitch / 4}] -extend_to_boundary
+# narrow m7 risers under the middle of the m9 straps take the stacks from the rails. A stack
+# from m2 straight to m9 would cross the m8 straps, and pdngen leaves every rail under them
+# open.
+add_pdn_stripe -grid core -layer M7 -width $riser_width -pitch $mesh_m9_pitch \
+  -offset [expr {$mesh_m9_pitch / 4 + ($mesh_m9_width - $riser_width) / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 # cut pitches that keep the v6 and v8 arrays at the deck's spacing
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
