@@ -110,6 +110,21 @@ $(RESULTS)/final.odb: $(RESULTS)/routed.odb $(BUILD)/final.inputs
 $(RESULTS)/final.gds: $(RESULTS)/final.odb
 	@$(call run,gds,klayout -zz -rd results=$(abspath $(RESULTS)) -rd platform=$(FLOW_HOME)/platforms/asap7 -r flow/stream_gds.py)
 
+# hand-off views: abstract, timing models for each corner (one session a corner), netlist,
+# parasitics and constraints
+VIEWS := $(BUILD)/views
+.PHONY: views signoff
+views: $(VIEWS)/yaqui_dds_slow.lib $(VIEWS)/yaqui_dds_fast.lib $(VIEWS)/yaqui_dds_typical.lib
+
+$(VIEWS)/yaqui_dds_%.lib: $(RESULTS)/final.gds flow/views.tcl
+	@$(call run,views_$*,VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
+	@cp $(RESULTS)/final.v $(RESULTS)/final.spef $(RESULTS)/final.gds $(VIEWS)/
+
+# every stage from this checkout to GDS and the views, the whole sign-off run and the
+# project's own scripts on the final layout
+signoff: views
+	scripts/signoff.sh
+
 # scan shift through every chain of the placed design
 .PHONY: scan-flush
 scan-flush:

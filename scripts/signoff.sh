@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# the whole sign-off run and the project's own scripts on the final layout; make signoff
+# builds every stage first. One line a step, then the count; the signoff verdict is its own.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/signoff_steps
+rm -rf "$out"
+mkdir -p "$out"
+final=build/flow/results/final.odb
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@" >"$out/$name.log" 2>&1; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (log: $out/$name.log)"
+    tail -n 20 "$out/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+whole_run() {
+  # the verdict is the last line: PASS signs off, OPEN leaves only pending rows failing
+  signoff run signoff/yaqui_dds.toml -j "${NUM_CORES:-8}" --out build/signoff/yaqui_dds | tee "$out/signoff.txt"
+  tail -n 1 "$out/signoff.txt" | grep -Eq '^SIGNOFF (PASS|OPEN)'
+}
+
+step signoff whole_run
+step scanflush tests/scan/run.sh "$final"
+step xcheck tests/xcheck/run.sh
+step targets scripts/targets.sh "$final"
+
+echo "$passed passed, $failed failed"
+echo "signoff: $(tail -n 1 "$out/signoff.txt" 2>/dev/null)"
+[ "$failed" -eq 0 ]
