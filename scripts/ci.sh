@@ -30,7 +30,7 @@ signoff_only() {
 }
 
 step generated make -s check-generated
-step function signoff_only lock,design,bench,mutants function
+step function signoff_only lock,design,bench,coverage,mutants function
 step place make -s place
 step size signoff_only size size
 step placecheck scripts/check_place.sh

@@ -34,6 +34,10 @@ Closed: the specification (`doc/specification.rst`), the interface and ordering 
 
 Open: the clock tree and global route are run (r05: setup -0.12 ps at SS after global route, hold +9.8 ps at FF, no overflow), but detailed route was stopped after its first pass with 12,247 violations, so there is no routed database, GDS, power or IR-drop analysis, no whole `signoff` run and no RTL freeze. The scan flush (`make scan-flush`) passes on the placed netlist. The design is one flat level, so flat timing across a hierarchy does not apply.
 
+## RTL freeze
+
+The RTL is frozen at commit c6f1867 (see the specification, RTL freeze). A later RTL change needs a reason from a report, a review finding or a failing test, written in its commit.
+
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
@@ -45,12 +49,13 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | Step | Command | Fails on |
 |---|---|---|
 | generated files | `make check-generated` | a sine table, CSD package or vector file that differs from its generator's output |
-| function | `signoff run signoff/yaqui_dds.toml --only lock,design,bench,mutants` | any failed check |
+| function | `signoff run signoff/yaqui_dds.toml --only lock,design,bench,coverage,mutants` | any failed check, coverage under 90% of lines or branches |
 | flow to placement | `make place` | a crash, an illegal placement |
 | size | `signoff run signoff/yaqui_dds.toml --only size` | a synthesized netlist over 1.5 times the planned cells |
 | placement check | `scripts/check_place.sh` | an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an untied supply pin |
 | targets | `scripts/targets.sh build/flow/results/placed.odb` | utilization, 2:1 outline or SLVT share out of bounds, or a figure that cannot be measured |
 | early sign-off | `make early` | a failed constraint or tap check |
+| power sources | `scripts/check_power_sources.sh` | feed points in `signoff/yaqui_dds.toml` that differ from the strap ends of the built grid |
 | floorplan check | `make check-floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, scan flops, routing layers |
 | four-state reset | `tests/xcheck/run.sh` | an unknown control output after a minimum-length reset |
 
