@@ -5,7 +5,7 @@ source flow/settings_cts.tcl
 source flow/settings_route.tcl
 
 set ::clock_tree_built 1
-load_stage routed
+load_stage eco
 
 filler_placement $fill_cells
 check_placement

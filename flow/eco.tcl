@@ -1,0 +1,118 @@
+# Scripted ECO on the database with the corrected grid, timed with parasitics extracted from
+# its wires. Hold: every endpoint whose hold slack at either corner lies under a target has
+# the buffers and inverters that drive it, nearest first, swapped from LVT or SLVT to the
+# RVT cell of the same footprint, until its slack reaches the target. A swap keeps every pin
+# and wire where it was, so nothing is routed again. A swap that costs setup below zero is
+# taken back. The stage fails if any setup or hold slack is negative afterwards; slew misses
+# are written to its report and left to sign-off.
+source flow/setup.tcl
+source flow/reports.tcl
+source flow/stage_reports.tcl
+source flow/settings_cts.tcl
+source flow/settings_route.tcl
+source flow/settings_eco.tcl
+
+set ::clock_tree_built 1
+load_stage grid
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/eco.spef
+read_spef -corner slow $out/eco.spef
+read_spef -corner fast $out/eco.spef
+write_corner_slack $out/reports/eco_before_corners.txt
+
+proc hold_slack {pin} {
+  set worst 1e9
+  foreach scene {slow fast} {
+    set paths [find_timing_paths -to $pin -path_delay min -scenes $scene]
+    if {[llength $paths]} {
+      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  return $worst
+}
+
+proc worst_setup {} {
+  return [expr {min([sta::worst_slack -max -scene slow], [sta::worst_slack -max -scene fast])}]
+}
+
+# the single-input cell that drives a pin, or nothing at a port or a cell of several inputs
+proc single_input_driver {pin} {
+  set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  if {$driver eq ""} {
+    return ""
+  }
+  set cell [get_cells -of_objects $driver]
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  if {[llength $inputs] != 1} {
+    return ""
+  }
+  return [list $cell [lindex $inputs 0]]
+}
+
+set endpoints {}
+foreach scene {slow fast} {
+  foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $eco_hold_target \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    dict set endpoints [get_full_name [get_property $path endpoint]] 1
+  }
+}
+
+set report [open $out/reports/eco_hold.txt w]
+puts $report "hold target            $eco_hold_target ps at slow and fast"
+puts $report "endpoints under it     [dict size $endpoints]"
+set swaps 0
+foreach name [dict keys $endpoints] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts $report "  $name: an output port, left to its budget"
+    continue
+  }
+  set before [hold_slack $pin]
+  set at $pin
+  set done {}
+  for {set depth 0} {$depth < $eco_hold_depth && [hold_slack $pin] < $eco_hold_target} {incr depth} {
+    set found [single_input_driver $at]
+    if {$found eq ""} {
+      break
+    }
+    lassign $found cell input
+    set at $input
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base vt]} {
+      continue
+    }
+    set slower [$db findMaster ${base}_ASAP7_75t_R]
+    if {$slower eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $slower
+    if {[worst_setup] < 0} {
+      $inst swapMaster [$db findMaster $master]
+      continue
+    }
+    lappend done "[$inst getName] $master -> [$slower getName]"
+    incr swaps
+  }
+  puts $report [format "  %s: %.1f ps -> %.1f ps" $name $before [hold_slack $pin]]
+  foreach line $done {
+    puts $report "    $line"
+  }
+}
+puts $report "cells swapped          $swaps"
+close $report
+
+# slew is not mended here: the report lists what sign-off will find
+report_to $out/reports/eco_slew.txt report_check_types -max_slew -max_capacitance -violators
+
+write_corner_slack $out/reports/eco_after_corners.txt
+set worst_hold [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
+if {$worst_hold < 0 || [worst_setup] < 0} {
+  write_db $results/eco_failed.odb
+  error [format "eco: after the ECO setup %.1f ps, hold %.1f ps" [worst_setup] $worst_hold]
+}
+write_db $results/eco.odb
