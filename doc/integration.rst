@@ -61,7 +61,7 @@ The envelope SRAMs are not reset and hold unknown data after power-up, so the se
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its grid has M1 and M2 rails and an M8 and M9 mesh of 1.6 um straps at a 10.8 um pitch for each net, with pins where the M9 straps meet the die edge. The controller's grid must join the M9 straps there. The static drop limit of 2.5% per rail is judged inside the block from those feed points, so any drop in the controller's grid up to them comes on top. The analysis counts each SRAM at about 4.8 mW (the specification's 1.8 mW plus the macro's own clock energy). The drop has not been measured yet.
+The block has one supply pair, ``VDD`` and ``VSS``. Its grid has M1 and M2 rails, narrow M7 risers, and a mesh of M8 straps (2.0 um at a 6.48 um pitch for each net, east to west) and M9 straps (4.32 um at a 10.8 um pitch for each net, north to south). The M9 straps are the block's supply pins, and the M8 straps end at the east and west die edges. The controller's grid must join the block where these straps meet the die edge: the 82 M9 ends on the north and south edges and the 68 M8 ends on the east and west edges, whose coordinates are the power sources in ``signoff/yaqui_dds.toml``. The static drop limit of 2.5% per rail is judged inside the block from those points, so any drop in the controller's grid up to them comes on top. The analysis counts each SRAM at about 4.8 mW (the specification's 1.8 mW plus the macro's own clock energy). The drop has not been measured yet.
 
 Hand-off views
 --------------

@@ -12,7 +12,15 @@ source flow/setup.tcl
 source flow/settings_route.tcl
 source flow/settings_eco.tcl
 
-read_db $results/routed.odb
+# the routed database by default; scripts/check_power_sources.sh runs the same change on the
+# floorplan to find the feed points without a routed design
+set input $results/routed.odb
+set output $results/grid.odb
+if {[info exists ::env(GRID_INPUT)]} {
+  set input $::env(GRID_INPUT)
+  set output $::env(GRID_OUTPUT)
+}
+read_db $input
 set block [ord::get_db_block]
 
 proc layer_boxes {layer} {
@@ -86,4 +94,4 @@ set report [open $out/reports/grid_eco.txt w]
 puts $report "m9 straps              [llength [layer_boxes M9]] at $grid_eco_m9_width um, $grid_eco_m9_pitch um pitch"
 puts $report "rails, risers, m8 and sram straps unchanged"
 close $report
-write_db $results/grid.odb
+write_db $output

@@ -1,20 +1,35 @@
 #!/usr/bin/env bash
 # the [power] sources in signoff/yaqui_dds.toml must be the feed points of the built grid
-# usage: scripts/check_power_sources.sh [DB] [TOML]
+# usage: scripts/check_power_sources.sh [--grid-eco] [DB] [TOML]
+# With --grid-eco the database (a floorplan) first gets the grid ECO of flow/grid_eco.tcl,
+# which the routed design gets before its final stage, so the check needs no routed design.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+grid_eco=0
+if [ "${1:-}" = "--grid-eco" ]; then
+  grid_eco=1
+  shift
+fi
 database=${1:-build/flow/results/floorplan.odb}
 toml=${2:-signoff/yaqui_dds.toml}
 out=build/power_sources
 mkdir -p "$out"
 
+if [ "$grid_eco" -eq 1 ]; then
+  [ -f "$database" ] || { echo "SOURCES FAIL: no database $database"; exit 1; }
+  GRID_INPUT=$database GRID_OUTPUT=$out/grid.odb BUILD_DIR=$out NUM_CORES=${NUM_CORES:-2} \
+    openroad -exit -no_init -no_splash flow/grid_eco.tcl >"$out/grid_eco.log" 2>&1 ||
+    { tail -n 5 "$out/grid_eco.log"; echo "SOURCES FAIL: the grid ECO stopped, see $out/grid_eco.log"; exit 1; }
+  database=$out/grid.odb
+fi
+
 [ -f "$database" ] || { echo "SOURCES FAIL: no database $database"; exit 1; }
 [ -f "$toml" ] || { echo "SOURCES FAIL: no configuration $toml"; exit 1; }
-SOURCES_DB=$database openroad -exit -no_init -no_splash scripts/power_sources.tcl >"$out/run.log" 2>&1 ||
+rm -f "$out/built.txt"
+SOURCES_DB=$database SOURCES_OUT=$out/built.txt openroad -exit -no_init -no_splash scripts/power_sources.tcl >"$out/run.log" 2>&1 ||
   { tail -n 5 "$out/run.log"; echo "SOURCES FAIL: openroad stopped, see $out/run.log"; exit 1; }
-sed -n '/^# begin power sources/,/^# end power sources/p' "$out/run.log" >"$out/built.txt"
 sed -n '/^# begin power sources/,/^# end power sources/p' "$toml" >"$out/configured.txt"
-[ -s "$out/built.txt" ] || { echo "SOURCES FAIL: the script printed no sources"; exit 1; }
+[ -s "$out/built.txt" ] || { echo "SOURCES FAIL: the script wrote no sources"; exit 1; }
 [ -s "$out/configured.txt" ] || { echo "SOURCES FAIL: $toml has no power sources block"; exit 1; }
 if ! diff -u "$out/configured.txt" "$out/built.txt" >"$out/diff.txt"; then
   head -n 20 "$out/diff.txt"

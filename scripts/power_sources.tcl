@@ -1,7 +1,8 @@
 # The block is fed where the controller's grid meets its m8 and m9 straps at the die edge.
 # This prints those feed points as the [power] sources of signoff/yaqui_dds.toml: one point
 # on each strap, half a micron inside the edge, at the middle of the strap's width.
-# usage: SOURCES_DB=floorplan.odb openroad -exit -no_init -no_splash scripts/power_sources.tcl
+# usage: SOURCES_DB=db SOURCES_OUT=file openroad -exit -no_init -no_splash scripts/power_sources.tcl
+# The block goes to a file of its own: a long text through the tool's log was seen mangled.
 read_db $::env(SOURCES_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -39,6 +40,8 @@ foreach name {VDD VSS} {
   }
   lappend lines "sources.$name = \[\n  [join $items ",\n  "],\n\]"
 }
-puts "# begin power sources (written by scripts/power_sources.tcl)"
-puts [join $lines \n]
-puts "# end power sources"
+set file [open $::env(SOURCES_OUT) w]
+puts $file "# begin power sources (written by scripts/power_sources.tcl)"
+puts $file [join $lines \n]
+puts $file "# end power sources"
+close $file

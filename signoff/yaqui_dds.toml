@@ -32,8 +32,9 @@ reason = "scan flops and chains are inserted by the flow after synthesis; the RT
 [power]
 workload = "test=workload"
 # The controller's grid joins the block's m8 and m9 straps where they meet the die edge
-# (specification, Power, clock and scan), so the drop is judged from one point on each strap
-# end. scripts/check_power_sources.sh compares this block with the built grid.
+# (specification, Power grid), so the drop is judged from one point on each strap end. The
+# M9 straps are those of the grid ECO (flow/grid_eco.tcl). scripts/check_power_sources.sh
+# compares this block with the built grid.
 # begin power sources (written by scripts/power_sources.tcl)
 sources.VDD = [
   ["M8", 0.500, 7.020],
@@ -70,46 +71,74 @@ sources.VDD = [
   ["M8", 228.460, 104.220],
   ["M8", 0.500, 110.700],
   ["M8", 228.460, 110.700],
-  ["M9", 12.420, 0.500],
-  ["M9", 23.220, 0.500],
-  ["M9", 34.020, 0.500],
-  ["M9", 44.820, 0.500],
-  ["M9", 55.620, 0.500],
-  ["M9", 66.420, 0.500],
-  ["M9", 77.220, 0.500],
-  ["M9", 88.020, 0.500],
-  ["M9", 98.820, 0.500],
-  ["M9", 109.620, 0.500],
-  ["M9", 120.420, 0.500],
-  ["M9", 131.220, 0.500],
-  ["M9", 142.020, 0.500],
-  ["M9", 152.820, 0.500],
-  ["M9", 163.620, 0.500],
-  ["M9", 174.420, 0.500],
-  ["M9", 185.220, 0.500],
-  ["M9", 196.020, 0.500],
-  ["M9", 206.820, 0.500],
-  ["M9", 217.620, 0.500],
-  ["M9", 12.420, 113.980],
-  ["M9", 23.220, 113.980],
-  ["M9", 34.020, 113.980],
-  ["M9", 44.820, 113.980],
-  ["M9", 55.620, 113.980],
-  ["M9", 66.420, 113.980],
-  ["M9", 77.220, 113.980],
-  ["M9", 88.020, 113.980],
-  ["M9", 98.820, 113.980],
-  ["M9", 109.620, 113.980],
-  ["M9", 120.420, 113.980],
-  ["M9", 131.220, 113.980],
-  ["M9", 142.020, 113.980],
-  ["M9", 152.820, 113.980],
-  ["M9", 163.620, 113.980],
-  ["M9", 174.420, 113.980],
-  ["M9", 185.220, 113.980],
-  ["M9", 196.020, 113.980],
-  ["M9", 206.820, 113.980],
-  ["M9", 217.620, 113.980],
+  ["M9", 9.180, 0.500],
+  ["M9", 15.660, 0.500],
+  ["M9", 22.140, 0.500],
+  ["M9", 28.620, 0.500],
+  ["M9", 35.100, 0.500],
+  ["M9", 41.580, 0.500],
+  ["M9", 48.060, 0.500],
+  ["M9", 54.540, 0.500],
+  ["M9", 61.020, 0.500],
+  ["M9", 67.500, 0.500],
+  ["M9", 73.980, 0.500],
+  ["M9", 80.460, 0.500],
+  ["M9", 86.940, 0.500],
+  ["M9", 93.420, 0.500],
+  ["M9", 99.900, 0.500],
+  ["M9", 106.380, 0.500],
+  ["M9", 112.860, 0.500],
+  ["M9", 119.340, 0.500],
+  ["M9", 125.820, 0.500],
+  ["M9", 132.300, 0.500],
+  ["M9", 138.780, 0.500],
+  ["M9", 145.260, 0.500],
+  ["M9", 151.740, 0.500],
+  ["M9", 158.220, 0.500],
+  ["M9", 164.700, 0.500],
+  ["M9", 171.180, 0.500],
+  ["M9", 177.660, 0.500],
+  ["M9", 184.140, 0.500],
+  ["M9", 190.620, 0.500],
+  ["M9", 197.100, 0.500],
+  ["M9", 203.580, 0.500],
+  ["M9", 210.060, 0.500],
+  ["M9", 216.540, 0.500],
+  ["M9", 223.020, 0.500],
+  ["M9", 9.180, 113.980],
+  ["M9", 15.660, 113.980],
+  ["M9", 22.140, 113.980],
+  ["M9", 28.620, 113.980],
+  ["M9", 35.100, 113.980],
+  ["M9", 41.580, 113.980],
+  ["M9", 48.060, 113.980],
+  ["M9", 54.540, 113.980],
+  ["M9", 61.020, 113.980],
+  ["M9", 67.500, 113.980],
+  ["M9", 73.980, 113.980],
+  ["M9", 80.460, 113.980],
+  ["M9", 86.940, 113.980],
+  ["M9", 93.420, 113.980],
+  ["M9", 99.900, 113.980],
+  ["M9", 106.380, 113.980],
+  ["M9", 112.860, 113.980],
+  ["M9", 119.340, 113.980],
+  ["M9", 125.820, 113.980],
+  ["M9", 132.300, 113.980],
+  ["M9", 138.780, 113.980],
+  ["M9", 145.260, 113.980],
+  ["M9", 151.740, 113.980],
+  ["M9", 158.220, 113.980],
+  ["M9", 164.700, 113.980],
+  ["M9", 171.180, 113.980],
+  ["M9", 177.660, 113.980],
+  ["M9", 184.140, 113.980],
+  ["M9", 190.620, 113.980],
+  ["M9", 197.100, 113.980],
+  ["M9", 203.580, 113.980],
+  ["M9", 210.060, 113.980],
+  ["M9", 216.540, 113.980],
+  ["M9", 223.020, 113.980],
 ]
 sources.VSS = [
   ["M8", 0.500, 3.780],
@@ -146,48 +175,74 @@ sources.VSS = [
   ["M8", 228.460, 100.980],
   ["M8", 0.500, 107.460],
   ["M8", 228.460, 107.460],
-  ["M9", 7.020, 0.500],
-  ["M9", 17.820, 0.500],
-  ["M9", 28.620, 0.500],
-  ["M9", 39.420, 0.500],
-  ["M9", 50.220, 0.500],
-  ["M9", 61.020, 0.500],
-  ["M9", 71.820, 0.500],
-  ["M9", 82.620, 0.500],
-  ["M9", 93.420, 0.500],
-  ["M9", 104.220, 0.500],
-  ["M9", 115.020, 0.500],
-  ["M9", 125.820, 0.500],
-  ["M9", 136.620, 0.500],
-  ["M9", 147.420, 0.500],
-  ["M9", 158.220, 0.500],
-  ["M9", 169.020, 0.500],
-  ["M9", 179.820, 0.500],
-  ["M9", 190.620, 0.500],
-  ["M9", 201.420, 0.500],
-  ["M9", 212.220, 0.500],
-  ["M9", 223.020, 0.500],
-  ["M9", 7.020, 113.980],
-  ["M9", 17.820, 113.980],
-  ["M9", 28.620, 113.980],
-  ["M9", 39.420, 113.980],
-  ["M9", 50.220, 113.980],
-  ["M9", 61.020, 113.980],
-  ["M9", 71.820, 113.980],
-  ["M9", 82.620, 113.980],
-  ["M9", 93.420, 113.980],
-  ["M9", 104.220, 113.980],
-  ["M9", 115.020, 113.980],
-  ["M9", 125.820, 113.980],
-  ["M9", 136.620, 113.980],
-  ["M9", 147.420, 113.980],
-  ["M9", 158.220, 113.980],
-  ["M9", 169.020, 113.980],
-  ["M9", 179.820, 113.980],
-  ["M9", 190.620, 113.980],
-  ["M9", 201.420, 113.980],
-  ["M9", 212.220, 113.980],
-  ["M9", 223.020, 113.980],
+  ["M9", 5.940, 0.500],
+  ["M9", 12.420, 0.500],
+  ["M9", 18.900, 0.500],
+  ["M9", 25.380, 0.500],
+  ["M9", 31.860, 0.500],
+  ["M9", 38.340, 0.500],
+  ["M9", 44.820, 0.500],
+  ["M9", 51.300, 0.500],
+  ["M9", 57.780, 0.500],
+  ["M9", 64.260, 0.500],
+  ["M9", 70.740, 0.500],
+  ["M9", 77.220, 0.500],
+  ["M9", 83.700, 0.500],
+  ["M9", 90.180, 0.500],
+  ["M9", 96.660, 0.500],
+  ["M9", 103.140, 0.500],
+  ["M9", 109.620, 0.500],
+  ["M9", 116.100, 0.500],
+  ["M9", 122.580, 0.500],
+  ["M9", 129.060, 0.500],
+  ["M9", 135.540, 0.500],
+  ["M9", 142.020, 0.500],
+  ["M9", 148.500, 0.500],
+  ["M9", 154.980, 0.500],
+  ["M9", 161.460, 0.500],
+  ["M9", 167.940, 0.500],
+  ["M9", 174.420, 0.500],
+  ["M9", 180.900, 0.500],
+  ["M9", 187.380, 0.500],
+  ["M9", 193.860, 0.500],
+  ["M9", 200.340, 0.500],
+  ["M9", 206.820, 0.500],
+  ["M9", 213.300, 0.500],
+  ["M9", 219.780, 0.500],
+  ["M9", 5.940, 113.980],
+  ["M9", 12.420, 113.980],
+  ["M9", 18.900, 113.980],
+  ["M9", 25.380, 113.980],
+  ["M9", 31.860, 113.980],
+  ["M9", 38.340, 113.980],
+  ["M9", 44.820, 113.980],
+  ["M9", 51.300, 113.980],
+  ["M9", 57.780, 113.980],
+  ["M9", 64.260, 113.980],
+  ["M9", 70.740, 113.980],
+  ["M9", 77.220, 113.980],
+  ["M9", 83.700, 113.980],
+  ["M9", 90.180, 113.980],
+  ["M9", 96.660, 113.980],
+  ["M9", 103.140, 113.980],
+  ["M9", 109.620, 113.980],
+  ["M9", 116.100, 113.980],
+  ["M9", 122.580, 113.980],
+  ["M9", 129.060, 113.980],
+  ["M9", 135.540, 113.980],
+  ["M9", 142.020, 113.980],
+  ["M9", 148.500, 113.980],
+  ["M9", 154.980, 113.980],
+  ["M9", 161.460, 113.980],
+  ["M9", 167.940, 113.980],
+  ["M9", 174.420, 113.980],
+  ["M9", 180.900, 113.980],
+  ["M9", 187.380, 113.980],
+  ["M9", 193.860, 113.980],
+  ["M9", 200.340, 113.980],
+  ["M9", 206.820, 113.980],
+  ["M9", 213.300, 113.980],
+  ["M9", 219.780, 113.980],
 ]
 # end power sources
 
