@@ -93,7 +93,7 @@ cts: $(RESULTS)/cts.odb
 groute: $(RESULTS)/global_route.odb
 route: $(RESULTS)/routed.odb
 grid: $(RESULTS)/grid.odb
-eco: $(RESULTS)/eco.odb
+eco: $(RESULTS)/eco_swaps.tcl
 final: $(RESULTS)/final.gds
 
 $(RESULTS)/cts.odb: $(RESULTS)/placed.odb $(BUILD)/cts.inputs
@@ -112,11 +112,11 @@ $(RESULTS)/grid.odb: $(RESULTS)/routed.odb $(BUILD)/grid.inputs
 	@$(call run,grid,$(OPENROAD) flow/grid_eco.tcl)
 	@cat $(BUILD)/reports/grid_eco.txt
 
-$(RESULTS)/eco.odb: $(RESULTS)/grid.odb $(BUILD)/eco.inputs
+$(RESULTS)/eco_swaps.tcl: $(RESULTS)/grid.odb $(BUILD)/eco.inputs
 	@$(call run,eco,$(OPENROAD) flow/eco.tcl)
 	@cat $(BUILD)/reports/eco_hold.txt $(BUILD)/reports/eco_after_corners.txt
 
-$(RESULTS)/final.odb: $(RESULTS)/eco.odb $(BUILD)/final.inputs
+$(RESULTS)/final.odb: $(RESULTS)/grid.odb $(RESULTS)/eco_swaps.tcl $(BUILD)/final.inputs
 	@$(call run,final,$(OPENROAD) flow/final.tcl)
 
 $(RESULTS)/final.gds: $(RESULTS)/final.odb

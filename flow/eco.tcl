@@ -1,5 +1,7 @@
 # Scripted ECO on the database with the corrected grid, timed with parasitics extracted from
-# its wires. Hold: every endpoint whose hold slack at either corner lies under a target has
+# its wires. Extraction changes the router's patches in the session's database, so this
+# stage writes no database: it writes the swaps as a script, $results/eco_swaps.tcl, which
+# the final stage applies to the unextracted database. Hold: every endpoint whose hold slack at either corner lies under a target has
 # the buffers and inverters that drive it, nearest first, swapped from LVT or SLVT to the
 # RVT cell of the same footprint, until its slack reaches the target. A swap keeps every pin
 # and wire where it was, so nothing is routed again. A swap that costs setup below zero is
@@ -65,6 +67,7 @@ set report [open $out/reports/eco_hold.txt w]
 puts $report "hold target            $eco_hold_target ps at slow and fast"
 puts $report "endpoints under it     [dict size $endpoints]"
 set swaps 0
+set swap_lines {}
 foreach name [dict keys $endpoints] {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
@@ -96,6 +99,7 @@ foreach name [dict keys $endpoints] {
       continue
     }
     lappend done "[$inst getName] $master -> [$slower getName]"
+    lappend swap_lines [list eco_swap [$inst getName] [$slower getName]]
     incr swaps
   }
   puts $report [format "  %s: %.1f ps -> %.1f ps" $name $before [hold_slack $pin]]
@@ -112,7 +116,11 @@ report_to $out/reports/eco_slew.txt report_check_types -max_slew -max_capacitanc
 write_corner_slack $out/reports/eco_after_corners.txt
 set worst_hold [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
 if {$worst_hold < 0 || [worst_setup] < 0} {
-  write_db $results/eco_failed.odb
   error [format "eco: after the ECO setup %.1f ps, hold %.1f ps" [worst_setup] $worst_hold]
 }
-write_db $results/eco.odb
+set file [open $results/eco_swaps.tcl w]
+puts $file "# written by flow/eco.tcl: cell swaps of the ECO, applied by flow/final.tcl"
+foreach line $swap_lines {
+  puts $file $line
+}
+close $file

@@ -5,7 +5,18 @@ source flow/settings_cts.tcl
 source flow/settings_route.tcl
 
 set ::clock_tree_built 1
-load_stage eco
+load_stage grid
+
+# the ECO's cell swaps; each keeps its footprint and pins, so no wire changes
+proc eco_swap {name master} {
+  set inst [[ord::get_db_block] findInst $name]
+  set cell [[ord::get_db] findMaster $master]
+  if {$inst eq "NULL" || $cell eq "NULL"} {
+    error "final: the ECO names $name and $master, and one of them does not exist"
+  }
+  $inst swapMaster $cell
+}
+source $results/eco_swaps.tcl
 
 filler_placement $fill_cells
 check_placement
