@@ -27,7 +27,8 @@ step() {
 
 whole_run() {
   # the verdict is the last line: PASS signs off, OPEN leaves only pending rows failing
-  signoff run signoff/yaqui_dds.toml -j "${NUM_CORES:-8}" --out build/signoff/yaqui_dds | tee "$out/signoff.txt"
+  # SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed
+  signoff run signoff/yaqui_dds.toml -j "${NUM_CORES:-8}" ${SIGNOFF_ARGS:-} --out build/signoff/yaqui_dds | tee "$out/signoff.txt"
   tail -n 1 "$out/signoff.txt" | grep -Eq '^SIGNOFF (PASS|OPEN)'
 }
 
