@@ -61,9 +61,9 @@ The envelope SRAMs are not reset and hold unknown data after power-up, so the se
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its grid has M1 and M2 rails, narrow M7 risers, and a mesh of M8 straps (2.0 um at a 6.48 um pitch for each net, east to west) and M9 straps (4.32 um at a 10.8 um pitch for each net, north to south). The M9 straps are the block's supply pins, and the M8 straps end at the east and west die edges. The controller's grid must join the block where these straps meet the die edge: the 82 M9 ends on the north and south edges and the 68 M8 ends on the east and west edges, whose coordinates are the power sources in ``signoff/yaqui_dds.toml``. The static drop limit of 2.5% per rail is judged inside the block from those points, so any drop in the controller's grid up to them comes on top. The analysis counts each SRAM at about 4.8 mW (the specification's 1.8 mW plus the macro's own clock energy). The drop has not been measured yet.
+The block has one supply pair, ``VDD`` and ``VSS``. Its grid has M1 and M2 rails, narrow M7 risers, and a mesh of M8 straps (2.0 um at a 6.48 um pitch for each net, east to west) and M9 straps (2.0 um at a 6.48 um pitch for each net, north to south). The M9 straps are the block's supply pins, and the M8 straps end at the east and west die edges. The controller's grid must join the block where these straps meet the die edge: the 136 M9 ends on the north and south edges and the 68 M8 ends on the east and west edges, whose coordinates are the power sources in ``signoff/yaqui_dds.toml``. The static drop limit of 2.5% per rail is judged inside the block from those points, so any drop in the controller's grid up to them comes on top. The analysis counts each SRAM at about 4.8 mW (the specification's 1.8 mW plus the macro's own clock energy). In run r06 the block drew 55.8 mW at TT on the sustained workload, and the drop was 1.82% on VDD and 1.22% on VSS (second sign-off run of r06, with this grid).
 
 Hand-off views
 --------------
 
-GDS, LEF, the gate-level netlist, SPEF and Liberty models at SS, TT and FF are produced by the flow's final stages, which have not been run yet. Until then no view is released.
+``make views`` writes them under ``build/flow/views`` from the final layout: the GDS, an abstract LEF (``write_abstract_lef``, occupied layers bloated), the gate-level netlist, the SPEF of one extraction, the constraints as the tool reads them (``write_sdc`` of ``func``), and a Liberty timing model for each of the slow, typical and fast corners. Each model is written in an OpenROAD session that has loaded that corner alone, because with several corners loaded a fast model takes the slow corner's delays. The models are written with the ``func`` constraints, driving cells on the inputs included. Whether the tool counts those cells into the models' arcs was not checked, so a top level should compare a model with the block's own timing reports before relying on it. The views are built from run r06 but are not released: the block is not signed off.

@@ -66,3 +66,13 @@ Every run of the flow that decided something, in order. Slacks are at the slow c
      - 12,247 after the first pass
      - 12,776
      - ``r05-clock-tree-global-route.rst``
+   * - r06
+     - f2d674b to a55406e
+     - GDS and whole sign-off (OPEN: slew on one net)
+     - +15.5
+     - 0
+     - +2.7
+     - 0
+     - 0 judged (56 of 276 windows)
+     - 12,666
+     - ``r06-first-full-pass.rst``
