@@ -6,22 +6,7 @@ cd "$(dirname "$0")/.."
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-
-step() {
-  local name=$1
-  shift
-  echo "== $name: $*"
-  if "$@" >"$out/$name.log" 2>&1; then
-    echo "PASS $name"
-    passed=$((passed + 1))
-  else
-    echo "FAIL $name (log: $out/$name.log)"
-    tail -n 30 "$out/$name.log"
-    failed=$((failed + 1))
-  fi
-}
+source scripts/steps.sh
 
 signoff_only() {
   # a partial run exits 0 unless a check that it ran failed; the verdict line is checked as well

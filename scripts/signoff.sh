@@ -8,22 +8,8 @@ out=build/signoff_steps
 rm -rf "$out"
 mkdir -p "$out"
 final=build/flow/results/final.odb
-passed=0
-failed=0
-
-step() {
-  local name=$1
-  shift
-  echo "== $name: $*"
-  if "$@" >"$out/$name.log" 2>&1; then
-    echo "PASS $name"
-    passed=$((passed + 1))
-  else
-    echo "FAIL $name (log: $out/$name.log)"
-    tail -n 20 "$out/$name.log"
-    failed=$((failed + 1))
-  fi
-}
+STEP_TAIL=20
+source scripts/steps.sh
 
 whole_run() {
   # the verdict is the last line: PASS signs off, OPEN leaves only pending rows failing
