@@ -98,7 +98,7 @@ Third whole run
    * - own scripts
      - scan flush through all eight chains of the final netlist, four-state reset check and targets (context file 1,165.9 um2, worst read-port slack +565.6 ps): all pass
 
-The figures were recorded in ``runs/signoff.csv``. The deck samples windows; a run with ``--seed 2`` on other windows is written up in the README's status when it ends, or listed as not run.
+The figures were recorded in ``runs/signoff.csv``. The deck samples windows, so a second ``--only drc --seed 2`` run drew another 56 of the 276 windows: no judged marker, 32,186 markers in 15 rules that stock blocks break too. The two draws may overlap, and the rest of the die has not been through the deck.
 
 Slew miss
 ---------

@@ -26,7 +26,7 @@ The picture is the routed layout of run r06, drawn from its GDS by `scripts/gds_
 | context file, worst read-port slack | reported | +565.6 ps at SS, extracted | `scripts/targets.sh` on r06 |
 | static IR drop per rail | 2.5% | 1.82% VDD, 1.22% VSS, at 55.8 mW (TT, workload) | sign-off of r06, a55406e |
 | routing | M1 to M7 for signals, M8 and M9 for power | no net above M7, 0 router markers, no open or short | sign-off of r06, a55406e |
-| DRC and LVS | no class beyond a stock block's | DRC: no judged marker on the 56 of 276 windows that the deck ran; LVS passed (metal traced to cell pins, no device deck for the kit) | sign-off of r06, a55406e |
+| DRC and LVS | no class beyond a stock block's | DRC: no judged marker on the 56 of 276 windows that the deck ran, nor on 56 more drawn with `--seed 2`; LVS passed (metal traced to cell pins, no device deck for the kit) | sign-off of r06, a55406e |
 
 The design is not signed off. The last whole run (r06, `make signoff` at commit a55406e) ended SIGNOFF OPEN: 26 checks passed and one, `electrical`, failed only on the row listed in `signoff/pending` (slew on one wide net of the gate input unit). The run was made in one clone, whose stages were built once and redone where a later commit changed their inputs, so every stage of the final database matches the scripts of a55406e.
 
