@@ -79,3 +79,9 @@ min = 4.0
 [[goal]]
 figure = "bench_max_gate_latency_cycles"
 max = 32
+
+# outline fixed at RTL freeze: die 228.96 by 114.48 um, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 26210
+max = 26212
