@@ -83,16 +83,14 @@ INPUTS_cts := $(OPENROAD_COMMON) flow/settings_cts.tcl flow/cts.tcl flow/reports
 ROUTE_COMMON := $(OPENROAD_COMMON) flow/settings_cts.tcl flow/settings_route.tcl flow/reports.tcl flow/stage_reports.tcl
 INPUTS_groute := $(ROUTE_COMMON) flow/groute.tcl
 INPUTS_route := $(ROUTE_COMMON) flow/route.tcl
-INPUTS_grid := $(ROUTE_COMMON) flow/settings_eco.tcl flow/grid_eco.tcl
 INPUTS_eco := $(ROUTE_COMMON) flow/settings_eco.tcl flow/eco.tcl
 INPUTS_final := $(ROUTE_COMMON) flow/final.tcl flow/stream_gds.py
 
-.PHONY: cts groute route grid eco final
+.PHONY: cts groute route eco final
 
 cts: $(RESULTS)/cts.odb
 groute: $(RESULTS)/global_route.odb
 route: $(RESULTS)/routed.odb
-grid: $(RESULTS)/grid.odb
 eco: $(RESULTS)/eco_swaps.tcl
 final: $(RESULTS)/final.gds
 
@@ -108,15 +106,11 @@ $(RESULTS)/routed.odb: $(RESULTS)/global_route.odb $(BUILD)/route.inputs
 	@$(call run,route,$(OPENROAD) flow/route.tcl)
 	@cat $(BUILD)/reports/route_summary.txt
 
-$(RESULTS)/grid.odb: $(RESULTS)/routed.odb $(BUILD)/grid.inputs
-	@$(call run,grid,$(OPENROAD) flow/grid_eco.tcl)
-	@cat $(BUILD)/reports/grid_eco.txt
-
-$(RESULTS)/eco_swaps.tcl: $(RESULTS)/grid.odb $(BUILD)/eco.inputs
+$(RESULTS)/eco_swaps.tcl: $(RESULTS)/routed.odb $(BUILD)/eco.inputs
 	@$(call run,eco,$(OPENROAD) flow/eco.tcl)
 	@cat $(BUILD)/reports/eco_hold.txt $(BUILD)/reports/eco_after_corners.txt
 
-$(RESULTS)/final.odb: $(RESULTS)/grid.odb $(RESULTS)/eco_swaps.tcl $(BUILD)/final.inputs
+$(RESULTS)/final.odb: $(RESULTS)/routed.odb $(RESULTS)/eco_swaps.tcl $(BUILD)/final.inputs
 	@$(call run,final,$(OPENROAD) flow/final.tcl)
 
 $(RESULTS)/final.gds: $(RESULTS)/final.odb

@@ -439,7 +439,7 @@ Power grid
 
 Signals route on M1 to M7, and M8 and M9 carry power. The core grid has M1 and M2 rails and an M8 and M9 mesh joined by via stacks, and each SRAM gets M5 straps over its M4 supply pins. The block is fed at its boundary, where the controller's grid joins the M8 and M9 straps, and the 2.5% static drop limit of each rail is judged from those feed points. The analysis adds the specification's 1.8 mW for each SRAM to the power that the macro's Liberty gives (about 3 mW from its clock energy), so the grid is sized for about 4.8 mW an SRAM.
 
-Because the block is fed only at its edges, the drop is largest at its centre, and the top mesh carries nearly all of it. M8 and M9 have about 0.36 ohm a square in the kit, and M8 allows straps of 2.0 um at most with 1.0 um of spacing beside them. A uniform sheet fed at all four edges gave, for the first mesh of 1.6 um straps at 10.8 um for each net, 2.8% at 100 mW; the block's own vectorless estimate at an input activity of 0.2 is 264 mW. The floorplan therefore draws M9 straps of 4.32 um at 10.8 um for each net and M8 straps of 2.0 um at 6.48 um (31% of the layer for each net). The kit's rule deck, run at sign-off in run r06, allows M9 no wider than 2.0 um and M6 shapes no taller than 0.64 um, neither of which the technology LEF states, so a grid ECO on the routed design (``flow/grid_eco.tcl``) draws the M9 straps again at 2.0 um and 6.48 um, like M8, and limits the via stacks from the SRAM straps to M8 to two rows of cuts. Narrow M7 risers at 10.8 um carry the via stacks from the rails. The feed points are the 204 places where the M8 and M9 straps meet the die edge; ``signoff/yaqui_dds.toml`` lists them as the analysis's sources. With this grid the block's drop in run r06 was 1.82% on VDD and 1.22% on VSS at 55.8 mW. The ECO's two changes belong in ``flow/pdn.tcl`` and go there at the next full rebuild.
+Because the block is fed only at its edges, the drop is largest at its centre, and the top mesh carries nearly all of it. M8 and M9 have about 0.36 ohm a square in the kit. A uniform sheet fed at all four edges gave, for the first mesh of 1.6 um straps at 10.8 um for each net, 2.8% at 100 mW; the block's own vectorless estimate at an input activity of 0.2 is 264 mW. The kit's rule deck allows M8 and M9 straps of 2.0 um at most (M9.W.5, which the technology LEF does not state) and M6 shapes no taller than 0.64 um. The floorplan (``flow/pdn.tcl``) therefore draws M8 and M9 straps of 2.0 um at 6.48 um for each net (31% of each layer for each net), narrow M7 risers at 10.8 um for each net that carry the via stacks from the M1 and M2 rails, and via stacks from the SRAM's M5 straps to M8 of two rows of cuts. Run r06 drew the M9 straps and SRAM stacks first at 4.32 um and the full strap width and corrected them by an ECO on the routed design; that ECO is gone, and the floorplan draws the corrected grid itself. The feed points are the places where the M8 and M9 straps meet the die edge; ``signoff/yaqui_dds.toml`` lists them as the analysis's sources, and ``scripts/check_power_sources.sh`` compares them with the floorplan's grid. The drop measured on this grid is in the README's targets table, with its run.
 
 RTL freeze
 ----------

@@ -86,11 +86,8 @@ These checks are the project's own. Each was seen to fail on a bad input.
      - utilization within 2 points of 52%, the 2:1 outline, the SLVT share at most 32%, the context file's placed area and its worst read-port slack
      - DEF copies with five rows removed (aspect 2.025), 2,000 extra buffers (utilization 54.6%), 16,000 cells turned SLVT (35.3%), the context file renamed (its figures unmeasurable)
    * - ``scripts/check_power_sources.sh``
-     - the feed points listed as ``power.sources`` in ``signoff/yaqui_dds.toml`` are the strap ends of the built grid, on the floorplan with the grid ECO applied (CI) or on the final database
-     - the floorplan without the grid ECO, whose M9 straps sit at the old 10.8 um pitch (the listed M9 points differ)
-   * - ``flow/grid_eco.tcl`` (a stage, which checks itself)
-     - the rebuilt grid keeps every M1 and M2 rail, M7 riser, M8 strap and SRAM M5 strap where it was, and no M9 shape is wider than 2.0 um
-     - the floorplan of run r05, whose grid had 1.6 um M8 straps at 10.8 um (the stage stops: the M5 shapes changed, 7,190 before and 6,576 after)
+     - the feed points listed as ``power.sources`` in ``signoff/yaqui_dds.toml`` are the strap ends of the built grid, on the floorplan (CI) or on the final database
+     - a floorplan drawn with run r06's M9 straps (4.32 um at 10.8 um): every listed M9 point differs and the check fails
    * - ``make check-generated``
      - the sine table, CSD package and vectors equal their generators' output
      - the sine table scale changed in its generator (the ROM and every vector file differ from the committed ones)

@@ -1,12 +1,12 @@
-# Scripted ECO on the database with the corrected grid, timed with parasitics extracted from
-# its wires. Extraction changes the router's patches in the session's database, so this
-# stage writes no database: it writes the swaps as a script, $results/eco_swaps.tcl, which
-# the final stage applies to the unextracted database. Hold: every endpoint whose hold slack at either corner lies under a target has
-# the buffers and inverters that drive it, nearest first, swapped from LVT or SLVT to the
-# RVT cell of the same footprint, until its slack reaches the target. A swap keeps every pin
-# and wire where it was, so nothing is routed again. A swap that costs setup below zero is
-# taken back. The stage fails if any setup or hold slack is negative afterwards; slew misses
-# are written to its report and left to sign-off.
+# Scripted ECO on the routed database, timed with parasitics extracted from its wires.
+# Extraction changes the router's patches in the session's database, so this stage writes no
+# database: it writes the swaps as a script, $results/eco_swaps.tcl, which the final stage
+# applies to the unextracted database. Hold: every endpoint whose hold slack at either
+# corner lies under a target has the buffers and inverters that drive it, nearest first,
+# swapped from LVT or SLVT to the RVT cell of the same footprint, until its slack reaches the
+# target. A swap keeps every pin and wire where it was, so nothing is routed again. A swap
+# that costs setup below zero is taken back. The stage fails if any setup or hold slack is
+# negative afterwards; slew misses are written to its report and left to sign-off.
 source flow/setup.tcl
 source flow/reports.tcl
 source flow/stage_reports.tcl
@@ -15,7 +15,7 @@ source flow/settings_route.tcl
 source flow/settings_eco.tcl
 
 set ::clock_tree_built 1
-load_stage grid
+load_stage routed
 set block [ord::get_db_block]
 set db [ord::get_db]
 

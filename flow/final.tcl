@@ -5,7 +5,7 @@ source flow/settings_cts.tcl
 source flow/settings_route.tcl
 
 set ::clock_tree_built 1
-load_stage grid
+load_stage routed
 
 # the ECO's cell swaps; each keeps its footprint and pins, so no wire changes
 proc eco_swap {name master} {

@@ -11,11 +11,9 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_m8_width -pitch $mesh_m8_pitch 
   -offset [expr {$mesh_m8_pitch / 4}] -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $mesh_m9_width -pitch $mesh_m9_pitch \
   -offset [expr {$mesh_m9_pitch / 4}] -extend_to_boundary
-# narrow m7 risers under the middle of the m9 straps take the stacks from the rails. A stack
-# from m2 straight to m9 would cross the m8 straps, and pdngen leaves every rail under them
-# open.
-add_pdn_stripe -grid core -layer M7 -width $riser_width -pitch $mesh_m9_pitch \
-  -offset [expr {$mesh_m9_pitch / 4 + ($mesh_m9_width - $riser_width) / 2}]
+# a stack from m2 straight to m8 would cross the m8 straps of the other net, and pdngen
+# leaves every rail under them open, so narrow m7 risers take the stacks up
+add_pdn_stripe -grid core -layer M7 -width $riser_width -pitch $riser_pitch -offset $riser_offset
 add_pdn_connect -grid core -layers {M1 M2}
 # cut pitches that keep the v6 and v8 arrays at the deck's spacing
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
@@ -28,6 +26,6 @@ define_pdn_grid -name sram -macro -cells $macro_master -voltage_domains CORE \
 add_pdn_stripe -grid sram -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch \
   -offset [expr {$macro_strap_pitch / 4}]
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows $macro_stack_rows
 
 pdngen

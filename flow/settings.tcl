@@ -34,20 +34,24 @@ set pin_centre_span 0.5
 # power grid
 set rail_pitch 0.54
 # The block is fed only where the m8 and m9 straps meet its edges, and a sheet fed at its
-# edges drops most at the centre. m8 and m9 have about 0.36 ohm a square; with 1.6 um
-# straps at 10.8 um for each net, a sheet estimate gave 2.8% at 100 mW against the limit of
-# 2.5%, and the block's estimate with an activity of 0.2 at the inputs was 264 mW. m9 has
-# no width limit, so its straps take 40% of the layer for each net, with 1.08 um between
-# VDD and VSS; m8 allows 2.0 um at most and 1.0 um of spacing beside such a strap, so it
-# has 2.0 um straps at 6.48 um, 31% for each net. The same estimate then gives 2.2% at
-# 200 mW.
+# edges drops most at the centre. m8 and m9 have about 0.36 ohm a square. The kit's rule
+# deck allows at most 2.0 um on either layer (M9.W.5 is not in the technology LEF), so both
+# carry 2.0 um straps at 6.48 um for each net, 31% of the layer a net, with 1.24 um between
+# VDD and VSS. A sheet estimate gives 2.2% at 200 mW, and the block's estimate with an
+# activity of 0.2 at the inputs was 264 mW.
 set mesh_m8_width 2.0
 set mesh_m8_pitch 6.48
-set mesh_m9_width 4.32
-set mesh_m9_pitch 10.8
+set mesh_m9_width 2.0
+set mesh_m9_pitch 6.48
+# m7 risers every 10.8 um for each net carry the rail stacks up to the m8 straps
 set riser_width 0.288
+set riser_pitch 10.8
+set riser_offset 4.716
 set macro_strap_width 0.6
 set macro_strap_pitch 4.0
+# an m6 shape may be at most 0.64 um tall, so the stacks from the sram straps to the 2.0 um
+# m8 straps take two rows of cuts, not the strap's full width
+set macro_stack_rows 2
 
 # placement
 set place_density 0.60

@@ -1,4 +1,4 @@
-# settings of the two ECO stages on the routed database, read by those stages only
+# settings of the ECO stage on the routed database, read by that stage only
 
 # eco: endpoints whose hold slack at either corner, extracted from the routed wires, is
 # under this many ps get their driving buffers swapped to RVT. r06's final extraction left
@@ -7,7 +7,3 @@
 set eco_hold_target 3.0
 set eco_hold_depth 3
 
-# grid ECO: the corrected M9 straps and the cut rows of the SRAM stacks (flow/grid_eco.tcl)
-set grid_eco_m9_width 2.0
-set grid_eco_m9_pitch 6.48
-set grid_eco_stack_rows 2

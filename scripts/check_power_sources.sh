@@ -1,27 +1,12 @@
 #!/usr/bin/env bash
 # the [power] sources in signoff/yaqui_dds.toml must be the feed points of the built grid
-# usage: scripts/check_power_sources.sh [--grid-eco] [DB] [TOML]
-# With --grid-eco the database (a floorplan) first gets the grid ECO of flow/grid_eco.tcl,
-# which the routed design gets before its final stage, so the check needs no routed design.
+# usage: scripts/check_power_sources.sh [DB] [TOML]
 set -uo pipefail
 cd "$(dirname "$0")/.."
-grid_eco=0
-if [ "${1:-}" = "--grid-eco" ]; then
-  grid_eco=1
-  shift
-fi
 database=${1:-build/flow/results/floorplan.odb}
 toml=${2:-signoff/yaqui_dds.toml}
 out=build/power_sources
 mkdir -p "$out"
-
-if [ "$grid_eco" -eq 1 ]; then
-  [ -f "$database" ] || { echo "SOURCES FAIL: no database $database"; exit 1; }
-  GRID_INPUT=$database GRID_OUTPUT=$out/grid.odb BUILD_DIR=$out NUM_CORES=${NUM_CORES:-2} \
-    openroad -exit -no_init -no_splash flow/grid_eco.tcl >"$out/grid_eco.log" 2>&1 ||
-    { tail -n 5 "$out/grid_eco.log"; echo "SOURCES FAIL: the grid ECO stopped, see $out/grid_eco.log"; exit 1; }
-  database=$out/grid.odb
-fi
 
 [ -f "$database" ] || { echo "SOURCES FAIL: no database $database"; exit 1; }
 [ -f "$toml" ] || { echo "SOURCES FAIL: no configuration $toml"; exit 1; }

@@ -21,7 +21,7 @@ step size signoff_only size size
 step placecheck scripts/check_place.sh
 step targets scripts/targets.sh build/flow/results/placed.odb
 step early make -s early
-step sources scripts/check_power_sources.sh --grid-eco build/flow/results/floorplan.odb
+step sources scripts/check_power_sources.sh build/flow/results/floorplan.odb
 step floorplan make -s check-floorplan
 step xcheck tests/xcheck/run.sh
 

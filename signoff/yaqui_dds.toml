@@ -32,9 +32,8 @@ reason = "scan flops and chains are inserted by the flow after synthesis; the RT
 [power]
 workload = "test=workload"
 # The controller's grid joins the block's m8 and m9 straps where they meet the die edge
-# (specification, Power grid), so the drop is judged from one point on each strap end. The
-# M9 straps are those of the grid ECO (flow/grid_eco.tcl). scripts/check_power_sources.sh
-# compares this block with the built grid.
+# (specification, Power grid), so the drop is judged from one point on each strap end.
+# scripts/check_power_sources.sh compares this block with the floorplan's grid.
 # begin power sources (written by scripts/power_sources.tcl)
 sources.VDD = [
   ["M8", 0.500, 7.020],

@@ -32,12 +32,11 @@ The design is not signed off. The last whole run (r06, `make signoff` at commit 
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the reference model; the RTL, frozen; the testbench with nine runs, coverage and mutants; the flow from synthesis to GDS with scan, clock tree, routing, a grid ECO and a hold ECO as scripted stages; the hand-off views (`make views`); the whole `signoff` run in both modes; and the project's own scripts on the final layout (scan flush through all eight chains, four-state reset check, targets, power sources).
+Closed: the specification, interface and review table; the reference model; the RTL, frozen; the testbench with nine runs, coverage and mutants; the flow from synthesis to GDS with scan, clock tree, routing and a hold ECO as a scripted stage; the hand-off views (`make views`); the whole `signoff` run in both modes; and the project's own scripts on the final layout (scan flush through all eight chains, four-state reset check, targets, power sources).
 
 Open:
 
 - Slew on one net (`signoff/pending`). A buffer ECO on the routed design needs incremental detailed routing, which did not work in this flow (run r06); the fix is a slew margin in the repair after global route at the next full rebuild.
-- The grid ECO's two changes (2.0 um M9 straps at 6.48 um, two cut rows in the SRAM stacks) belong in `flow/pdn.tcl`; until that rebuild the floorplan draws 4.32 um M9 straps that the ECO replaces.
 - The deck runs on a sample of windows; the rest of the die is covered only by the router's own checker and the trace of `lvs`.
 - The design is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -62,7 +61,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | placement check | `scripts/check_place.sh` | an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an untied supply pin |
 | targets | `scripts/targets.sh build/flow/results/placed.odb` | utilization, 2:1 outline or SLVT share out of bounds, or a figure that cannot be measured |
 | early sign-off | `make early` | a failed constraint or tap check |
-| power sources | `scripts/check_power_sources.sh --grid-eco build/flow/results/floorplan.odb` | feed points in `signoff/yaqui_dds.toml` that differ from the strap ends of the floorplan's grid after the grid ECO |
+| power sources | `scripts/check_power_sources.sh build/flow/results/floorplan.odb` | feed points in `signoff/yaqui_dds.toml` that differ from the strap ends of the floorplan's grid |
 | floorplan check | `make check-floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, scan flops, routing layers |
 | four-state reset | `tests/xcheck/run.sh` | an unknown control output after a minimum-length reset |
 
@@ -70,7 +69,7 @@ It ends with a line `N passed, N failed`.
 
 ## Sign-off
 
-`make signoff` builds every stage from the checkout to GDS (synthesis, floorplan, placement with scan, clock tree, global and detailed route, grid ECO, hold ECO, final and GDS), writes the hand-off views, and then runs `scripts/signoff.sh`: the whole `signoff run signoff/yaqui_dds.toml` in both modes, the scan flush through every chain of the final netlist, the four-state reset check and the targets script on the final database. It prints one line a step and the sign-off verdict, and fails unless every step passes and the verdict is PASS or OPEN. On 8 threads the stages take about two and a half hours, detailed route 92 minutes of it, and the whole run about 25 minutes. `SIGNOFF_ARGS=--record make signoff` renews `runs/signoff.csv`.
+`make signoff` builds every stage from the checkout to GDS (synthesis, floorplan, placement with scan, clock tree, global and detailed route, hold ECO, final and GDS), writes the hand-off views, and then runs `scripts/signoff.sh`: the whole `signoff run signoff/yaqui_dds.toml` in both modes, the scan flush through every chain of the final netlist, the four-state reset check and the targets script on the final database. It prints one line a step and the sign-off verdict, and fails unless every step passes and the verdict is PASS or OPEN. On 8 threads the stages take about two and a half hours, detailed route 92 minutes of it, and the whole run about 25 minutes. `SIGNOFF_ARGS=--record make signoff` renews `runs/signoff.csv`.
 
 ## Layout of the repository
 
