@@ -57,8 +57,11 @@ opt_clean -purge
 
 tee -o $out/reports/synth_modules.txt stat -top $design {*}$liberty_args
 
-# public cell names, so that each cell keeps its unit prefix when flat
-yosys rename -enumerate -pattern cell_%
+# public cell names, so that each cell keeps its unit prefix when flat. Wires are named after
+# the cell pins they join, not numbered: abc hands its wires back in an order that changes
+# from run to run, and numbered wires gave every run another netlist and another placement.
+yosys rename -enumerate -pattern cell_% t:*
+autoname
 flatten
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
