@@ -43,7 +43,8 @@ if {$overflow > $route_overflow_limit} {
 # repair on global route parasitics
 estimate_parasitics -global_routing
 write_corner_slack $out/reports/route_global_corners.txt
-repair_design
+set_max_fanout $max_fanout [current_design]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/route_congestion_repair.rpt

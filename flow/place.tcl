@@ -18,7 +18,8 @@ buffer_ports
 # scan_en and test_mode are freed while the nets are repaired, since the repair skips nets
 # that case analysis holds constant and scan_en drives every scan flop
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+set_max_fanout $max_fanout [current_design]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L

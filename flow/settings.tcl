@@ -56,6 +56,15 @@ set macro_stack_rows 2
 # placement
 set place_density 0.60
 set cell_padding 1
+# electrical repair after placement and after global route. In r06 one net, a BUFx10 driving
+# 106 pins along the west strip, stayed under the 320 ps slew limit on both estimates and
+# reached 369 ps at SS and 391 ps at FF once its wires were extracted: the estimates were at
+# least 15% and 22% short on it. The repair therefore works to 80% of the slew and
+# capacitance limits, and no net may drive more than 32 pins, so that no enable or select
+# reaches a long wire with a hundred loads.
+set repair_slew_margin 20
+set repair_cap_margin 20
+set max_fanout 32
 set scan_band_height 5.4
 set signal_layers M2-M7
 set clock_layers M4-M7
