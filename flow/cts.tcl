@@ -130,8 +130,10 @@ set before_hold {}
 foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
 }
+set hold_classes [hold_endpoint_classes $hold_margin]
 repair_timing -hold -hold_margin $hold_margin
 write_hold_buffers $out/reports/cts_hold_buffers.txt $before_hold
+write_hold_classes $out/reports/cts_hold_classes.txt $before_hold $hold_classes $hold_margin
 
 detailed_placement
 global_connect

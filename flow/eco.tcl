@@ -25,6 +25,11 @@ write_spef $out/eco.spef
 read_spef -corner slow $out/eco.spef
 read_spef -corner fast $out/eco.spef
 write_corner_slack $out/reports/eco_before_corners.txt
+# the worst slews of the routed wires at each corner, before the ECO touches any cell
+foreach scene {slow fast} {
+  report_to $out/reports/routed_worst_slews_$scene.txt \
+    report_check_types -max_slew -scenes $scene -verbose -max_count 20 -digits 1
+}
 
 proc hold_slack {pin} {
   set worst 1e9

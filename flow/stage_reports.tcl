@@ -207,3 +207,120 @@ proc write_sram_input_slack {file} {
   }
   sta::redirect_file_end
 }
+
+# hold endpoints by class, ahead of the hold repair: every endpoint whose hold slack at slow
+# or fast lies under the target, with its class and its worst slack. The class is taken from
+# the worst hold path: "input port <prefix>" where it starts at an input port, "output port"
+# where it ends at one, "sram input" where it ends at an sram pin, else "register".
+proc hold_endpoint_classes {target} {
+  set classes {}
+  foreach scene {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $target \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+      set end_pin [get_property $path endpoint]
+      set end [get_full_name $end_pin]
+      set start [get_full_name [get_property $path startpoint]]
+      set slack [get_property $path slack]
+      if {[string first / $end] >= 0} {
+        # keyed by the database's names, which the walk in write_hold_classes uses
+        set iterm [sta::sta_to_db_pin $end_pin]
+        set end [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+      if {[string first / $start] < 0} {
+        regexp {^([a-z]+)} $start -> prefix
+        set class "input port $prefix"
+      } elseif {[string first / $end] < 0} {
+        set class "output port"
+      } elseif {[get_property [get_cells -of_objects $end_pin] ref_name] eq "fakeram_256x64"} {
+        set class "sram input"
+      } else {
+        set class register
+      }
+      if {![dict exists $classes $end] || $slack < [lindex [dict get $classes $end] 1]} {
+        dict set classes $end [list $class $slack]
+      }
+    }
+  }
+  return $classes
+}
+
+# hold buffers by the class of the endpoints they feed. Each buffer added since $before is
+# followed forward through other added buffers to the pins it reaches; it counts for the
+# class of the first endpoint found in $classes, or "not under the target" where the pins it
+# reaches were not among them.
+proc write_hold_classes {file before classes target} {
+  set block [ord::get_db_block]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      dict set added [$inst getName] $inst
+    }
+  }
+  set buffers {}
+  dict for {name inst} $added {
+    set class ""
+    set insts [list $inst]
+    set seen {}
+    while {$class eq "" && [llength $insts]} {
+      set next {}
+      foreach at $insts {
+        foreach output [$at getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+          }
+          foreach load [[$output getNet] getITerms] {
+            if {![$load isInputSignal]} {
+              continue
+            }
+            set load_inst [$load getInst]
+            if {[dict exists $added [$load_inst getName]]} {
+              if {![dict exists $seen [$load_inst getName]]} {
+                dict set seen [$load_inst getName] 1
+                lappend next $load_inst
+              }
+              continue
+            }
+            set pin [$load_inst getName]/[[$load getMTerm] getName]
+            if {$class eq "" && [dict exists $classes $pin]} {
+              set class [lindex [dict get $classes $pin] 0]
+            }
+          }
+          foreach bterm [[$output getNet] getBTerms] {
+            if {$class eq "" && [dict exists $classes [$bterm getName]]} {
+              set class [lindex [dict get $classes [$bterm getName]] 0]
+            }
+          }
+        }
+      }
+      set insts $next
+    }
+    if {$class eq ""} {
+      set class "not under the target"
+    }
+    dict lappend buffers $class $name
+  }
+  set summary {}
+  dict for {pin entry} $classes {
+    lassign $entry class slack
+    if {![dict exists $summary $class]} {
+      dict set summary $class [list 0 1e9 0.0]
+    }
+    lassign [dict get $summary $class] count worst padding
+    dict set summary $class [list [incr count] [expr {min($worst, $slack)}] \
+      [expr {$padding + $target - $slack}]]
+  }
+  set report [open $file w]
+  puts $report "hold target $target ps at slow and fast; endpoints under it before the repair, by class"
+  puts $report [format "%-24s %9s %12s %14s %8s" class endpoints "worst (ps)" "padding (ps)" buffers]
+  foreach class [lsort [dict keys $summary]] {
+    lassign [dict get $summary $class] count worst padding
+    set n [expr {[dict exists $buffers $class] ? [llength [dict get $buffers $class]] : 0}]
+    puts $report [format "%-24s %9d %12.1f %14.1f %8d" $class $count $worst $padding $n]
+  }
+  if {[dict exists $buffers "not under the target"]} {
+    puts $report [format "%-24s %9s %12s %14s %8d" "not under the target" - - - \
+      [llength [dict get $buffers "not under the target"]]]
+  }
+  puts $report "buffers added            [dict size $added]"
+  close $report
+}
