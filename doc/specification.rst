@@ -343,7 +343,7 @@ Clock gating
 Scan
 ----
 
-Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low; the flow replaces every flop with an ``SDFH`` scan flop and stitches the chains by location after placement. The synchronizer flops have an asynchronous clear and stay out of the chains, and no chain ends on the synchronizer's first stage. ``scan_en`` is the shift enable and the clock gates' test enable.
+Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low; the flow replaces every flop with an ``SDFH`` scan flop and stitches the chains after global placement. The flops behind each clock gate follow one another in a chain, ordered by location, and the ungated flops come first, because a link between two branches of the clock tree can see up to 50 ps of skew and would need hold buffers. The synchronizer flops have an asynchronous clear and stay out of the chains, and no chain ends on the synchronizer's first stage. ``scan_en`` is the shift enable and the clock gates' test enable.
 
 Size and margins
 ----------------

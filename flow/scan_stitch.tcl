@@ -1,11 +1,14 @@
-# chains are stitched by location: the scan flops are ordered in a serpentine over bands of
-# rows and cut into equal chains. SDFH has only QN, so every link inverts the shifted data.
+# chains are stitched by clock branch, then by location: the flops of each clock gate follow
+# one another, in a serpentine over bands of rows, ungated flops first. The tree reaches the
+# flops behind a gate up to 50 ps before or after the others, and r07's chains, ordered by
+# location alone, left 1,527 links under the hold target before repair. SDFH has only QN, so
+# every link inverts the shifted data.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {round($scan_band_height * $dbu)}]
 set chains [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in*}]]
 
-set keyed {}
+set branches {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -13,9 +16,30 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set row [expr {$y / $band}]
   set along [expr {$row % 2 ? -$x : $x}]
-  lappend keyed [list $row $along $inst]
+  set gate [[[$inst findITerm CLK] getNet] getFirstOutput]
+  set branch [expr {$gate eq "NULL" ? "" : [[$gate getInst] getName]}]
+  dict lappend branches $branch [list $row $along $inst]
 }
-set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+
+# gated branches in the serpentine order of their first flop
+set starts {}
+dict for {branch flops} $branches {
+  if {$branch ne ""} {
+    lappend starts [concat [lindex [lsort -integer -index 0 [lsort -integer -index 1 $flops]] 0] [list $branch]]
+  }
+}
+set order [list ""]
+foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $starts]] {
+  lappend order [lindex $entry 3]
+}
+set ordered {}
+foreach branch $order {
+  if {[dict exists $branches $branch]} {
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $branches $branch]]] {
+      lappend ordered [lindex $entry 2]
+    }
+  }
+}
 set length [expr {int(ceil(double([llength $ordered]) / $chains))}]
 
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]

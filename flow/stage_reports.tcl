@@ -245,9 +245,8 @@ proc hold_endpoint_classes {target} {
 }
 
 # hold buffers by the class of the endpoints they feed. Each buffer added since $before is
-# followed forward through other added buffers to the pins it reaches; it counts for the
-# class of the first endpoint found in $classes, or "not under the target" where the pins it
-# reaches were not among them.
+# followed forward, through other added buffers and logic (ten cells deep and 500 cells at
+# most), to the first endpoint found in $classes; a buffer that reaches none is unattributed.
 proc write_hold_classes {file before classes target} {
   set block [ord::get_db_block]
   set added {}
@@ -261,7 +260,8 @@ proc write_hold_classes {file before classes target} {
     set class ""
     set insts [list $inst]
     set seen {}
-    while {$class eq "" && [llength $insts]} {
+    set levels 0
+    while {$class eq "" && [llength $insts] && [incr levels] <= 10 && [dict size $seen] < 500} {
       set next {}
       foreach at $insts {
         foreach output [$at getITerms] {
@@ -273,17 +273,16 @@ proc write_hold_classes {file before classes target} {
               continue
             }
             set load_inst [$load getInst]
-            if {[dict exists $added [$load_inst getName]]} {
-              if {![dict exists $seen [$load_inst getName]]} {
-                dict set seen [$load_inst getName] 1
-                lappend next $load_inst
-              }
-              continue
-            }
             set pin [$load_inst getName]/[[$load getMTerm] getName]
             if {$class eq "" && [dict exists $classes $pin]} {
               set class [lindex [dict get $classes $pin] 0]
             }
+            set master [$load_inst getMaster]
+            if {[dict exists $seen [$load_inst getName]] || [$master isSequential] || [$master isBlock]} {
+              continue
+            }
+            dict set seen [$load_inst getName] 1
+            lappend next $load_inst
           }
           foreach bterm [[$output getNet] getBTerms] {
             if {$class eq "" && [dict exists $classes [$bterm getName]]} {
@@ -295,7 +294,7 @@ proc write_hold_classes {file before classes target} {
       set insts $next
     }
     if {$class eq ""} {
-      set class "not under the target"
+      set class unattributed
     }
     dict lappend buffers $class $name
   }
@@ -317,9 +316,9 @@ proc write_hold_classes {file before classes target} {
     set n [expr {[dict exists $buffers $class] ? [llength [dict get $buffers $class]] : 0}]
     puts $report [format "%-24s %9d %12.1f %14.1f %8d" $class $count $worst $padding $n]
   }
-  if {[dict exists $buffers "not under the target"]} {
-    puts $report [format "%-24s %9s %12s %14s %8d" "not under the target" - - - \
-      [llength [dict get $buffers "not under the target"]]]
+  if {[dict exists $buffers unattributed]} {
+    puts $report [format "%-24s %9s %12s %14s %8d" unattributed - - - \
+      [llength [dict get $buffers unattributed]]]
   }
   puts $report "buffers added            [dict size $added]"
   close $report
