@@ -1,7 +1,9 @@
 # Compares the wire estimates that the flow repairs against (placement and global route)
-# with extracted parasitics, on a routed database, for the longest and the widest signal
-# nets at one corner. The repair margins in flow/settings.tcl are judged by this table.
-# usage: WIRE_DB=db WIRE_SPEF=spef WIRE_CORNER=slow|fast WIRE_OUT=file \
+# with extracted parasitics for the longest and the widest signal nets at one corner. The
+# estimates are made on the global route stage's database and the extraction is that of the
+# routed design, which has the same netlist. The repair margins in flow/settings.tcl are
+# judged by this table.
+# usage: WIRE_DB=global_route.odb WIRE_SPEF=routed.spef WIRE_CORNER=slow|fast WIRE_OUT=file \
 #          openroad -exit -no_init -no_splash scripts/wire_estimates.tcl
 source flow/settings.tcl
 source flow/libraries.tcl
@@ -33,9 +35,6 @@ set block [ord::get_db_block]
 set candidates {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
-    continue
-  }
-  if {[$net getWire] eq "NULL"} {
     continue
   }
   set driver [$net getFirstOutput]
@@ -79,21 +78,18 @@ proc net_figures {name} {
   set delay 0.0
   foreach load $loads {
     set load_slew [expr {max($load_slew, [get_property $load slew_max])}]
-    set arrival [pin_arrival $load]
-    if {$arrival ne "" && $driver_arrival ne ""} {
-      set delay [expr {max($delay, $arrival - $driver_arrival)}]
-    }
+    set delay [expr {max($delay, [pin_arrival $load] - $driver_arrival)}]
   }
   return [list [get_property $driver slew_max] $load_slew $delay]
 }
 
 proc pin_arrival {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set path [sta::vertex_worst_arrival_path $vertex max]
-  if {$path eq "NULL"} {
-    return ""
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+    error "wire_estimates: no arrival at [get_full_name $pin]"
   }
-  return [$path arrival]
+  return [expr {max($rise, $fall)}]
 }
 
 set figures {}
@@ -120,7 +116,7 @@ foreach name [dict keys $chosen] {
   set row [format "%-40s %7.1f %5d " $name [expr {double($length) / $dbu}] $loads]
   foreach field {1 2} {
     foreach estimate {placement global_route extracted} {
-      append row [format " %6.1f" [expr {1e12 * [lindex [dict get $figures $name $estimate] $field]}]]
+      append row [format " %6.1f" [lindex [dict get $figures $name $estimate] $field]]
     }
     append row " "
   }
