@@ -8,17 +8,19 @@ OPENROAD_COMMON := $(FLOW_COMMON) flow/setup.tcl flow/units.tcl flow/constraints
 
 INPUTS_synth := $(RTL) $(FLOW_COMMON) flow/synth.tcl flow/synth_report.tcl flow/setup.tcl flow/units.tcl
 INPUTS_floorplan := $(OPENROAD_COMMON) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl
+INPUTS_global_place := $(OPENROAD_COMMON) flow/global_place.tcl
 INPUTS_place := $(OPENROAD_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl
 
 OPENROAD := openroad -exit -no_init -no_splash
 
-.PHONY: synth floorplan place early check-floorplan clean-flow FORCE
+.PHONY: synth floorplan global_place place early check-floorplan clean-flow FORCE
 .DELETE_ON_ERROR:
 
 RESULTS := $(BUILD)/results
 
 synth: $(RESULTS)/synth.v
 floorplan: $(RESULTS)/floorplan.odb
+global_place: $(RESULTS)/global_placed.odb
 place: $(RESULTS)/placed.odb
 
 # a stage is redone when the hash of its inputs changes. Dates don't serve, because every
@@ -44,7 +46,10 @@ $(RESULTS)/floorplan.odb: $(RESULTS)/synth.v $(BUILD)/floorplan.inputs
 	@$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
 	@cat $(BUILD)/reports/floorplan.txt
 
-$(RESULTS)/placed.odb: $(RESULTS)/floorplan.odb $(BUILD)/place.inputs
+$(RESULTS)/global_placed.odb: $(RESULTS)/floorplan.odb $(BUILD)/global_place.inputs
+	@$(call run,global_place,$(OPENROAD) flow/global_place.tcl)
+
+$(RESULTS)/placed.odb: $(RESULTS)/global_placed.odb $(BUILD)/place.inputs
 	@$(call run,place,$(OPENROAD) flow/place.tcl)
 	@cat $(BUILD)/reports/place_summary.txt
 

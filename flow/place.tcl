@@ -2,13 +2,12 @@ source flow/setup.tcl
 source flow/units.tcl
 source flow/reports.tcl
 
-load_stage floorplan
+# the session settings of the global placement are given again, because the repair and the
+# detailed placement below use them and the database need not carry them
+load_stage global_placed
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-
 set_placement_padding -global -left $cell_padding -right $cell_padding
-global_placement -timing_driven -density $place_density
-write_db $results/global_placed.odb
 
 source flow/scan_stitch.tcl
 
