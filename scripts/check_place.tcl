@@ -67,6 +67,13 @@ if {[llength $boxes] != 8} {
 }
 
 # every supply pin on its net
+# Cells that the global placement adds or resizes stay untied until the place stage runs
+# global_connect, so a global placement is tied here with its own rules first, and only a pin
+# that those rules leave open fails.
+set global_placement [expr {[info exists ::env(CHECK_GLOBAL)] && $::env(CHECK_GLOBAL)}]
+if {$global_placement} {
+  global_connect
+}
 set open 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -86,8 +93,14 @@ foreach inst [$block getInsts] {
 if {$open > 5} {
   fail "$open supply pins in all are not on their nets"
 }
+# cells off the rows before legalization touch no rail, so a global placement has only its
+# grid checked
+set grid_options {}
+if {$global_placement} {
+  set grid_options -floorplanning
+}
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net {*}$grid_options} message]} {
     fail "power grid of $net: $message"
   }
 }
