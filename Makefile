@@ -13,7 +13,7 @@ INPUTS_place := $(OPENROAD_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/repo
 
 OPENROAD := openroad -exit -no_init -no_splash
 
-.PHONY: synth floorplan global_place place early check-floorplan clean-flow FORCE
+.PHONY: synth floorplan global_place place early check-floorplan check-placed clean-flow FORCE
 .DELETE_ON_ERROR:
 
 RESULTS := $(BUILD)/results
@@ -56,8 +56,12 @@ $(RESULTS)/placed.odb: $(RESULTS)/global_placed.odb $(BUILD)/place.inputs
 early: $(RESULTS)/placed.odb
 	signoff run signoff/yaqui_dds.toml -j $(NUM_CORES) --early $(RESULTS)/placed.odb --out $(BUILD)/early
 
-check-floorplan: $(RESULTS)/floorplan.odb $(RESULTS)/placed.odb
+check-floorplan: $(RESULTS)/floorplan.odb $(RESULTS)/global_placed.odb
 	CHECK_DB=$(RESULTS)/floorplan.odb CHECK_STAGE=floorplan $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$(RESULTS)/global_placed.odb CHECK_STAGE=global_placed $(OPENROAD) scripts/check_floorplan.tcl
+
+# the scan chains are stitched in the place stage
+check-placed: $(RESULTS)/placed.odb
 	CHECK_DB=$(RESULTS)/placed.odb CHECK_STAGE=placed $(OPENROAD) scripts/check_floorplan.tcl
 
 clean-flow:

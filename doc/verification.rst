@@ -77,8 +77,8 @@ These checks are the project's own. Each was seen to fail on a bad input.
      - no unconstrained endpoint in ``func``, no constraint that names a missing object in either mode, macros inside the core, fixed, on the grid and apart, every supply pin on its net, both supply grids connected. On a global placement (``--global``, as in CI) the supply pins are first tied by the database's own rules, because the cells that the global placement adds are tied only in the place stage, and the grids are checked without the cells, which are not on the rails before legalization.
      - the first placement of this flow, with 8,668 supply pins of repair buffers untied, and a copy of the ``func`` constraints naming a missing port. With ``--global``: the global placement with its global-connect rules removed (5,708 supply pins untied), the same with the ``func`` copy naming a missing port, and one without the 392 M7 to M8 vias of VDD (grid of VDD not connected)
    * - ``scripts/check_floorplan.tcl``
-     - utilization, the 2:1 outline, keep-outs, pin sides, macro orientation and edges, scan flops and chains, signal and supply layers
-     - a DEF with one west SRAM turned to R0 and moved off the north edge, and ``gate_valid`` moved to the east edge (6 failures)
+     - utilization, the 2:1 outline, keep-outs, pin sides, macro orientation and edges, scan flops, signal and supply layers, and from the place stage on the scan chains. ``make check-floorplan`` checks the floorplan and the global placement, and ``make check-placed`` the placed database with its chains.
+     - a DEF with one west SRAM turned to R0 and moved off the north edge, and ``gate_valid`` moved to the east edge (6 failures), and a stage name that it does not know
    * - ``tests/scan/run.sh``
      - scan shift at 10 ns through all eight chains of the placed netlist, with length and polarity traced from the netlist and checked against the stitch report
      - a netlist with the SI pins of two flops in different chains swapped (chains 3 and 4 fail), and one with a flop's SE moved to ``cmd_valid`` (chain 4 fails)

@@ -3,6 +3,9 @@ source flow/libraries.tcl
 
 set database $::env(CHECK_DB)
 set stage $::env(CHECK_STAGE)
+if {$stage ni {floorplan global_placed placed}} {
+  error "check_floorplan: unknown stage $stage"
+}
 set failures 0
 
 proc verdict {ok item detail} {
