@@ -53,8 +53,8 @@ $(RESULTS)/placed.odb: $(RESULTS)/global_placed.odb $(BUILD)/place.inputs
 	@$(call run,place,$(OPENROAD) flow/place.tcl)
 	@cat $(BUILD)/reports/place_summary.txt
 
-early: $(RESULTS)/placed.odb
-	signoff run signoff/yaqui_dds.toml -j $(NUM_CORES) --early $(RESULTS)/placed.odb --out $(BUILD)/early
+early: $(RESULTS)/global_placed.odb
+	signoff run signoff/yaqui_dds.toml -j $(NUM_CORES) --early $(RESULTS)/global_placed.odb --out $(BUILD)/early
 
 check-floorplan: $(RESULTS)/floorplan.odb $(RESULTS)/global_placed.odb
 	CHECK_DB=$(RESULTS)/floorplan.odb CHECK_STAGE=floorplan $(OPENROAD) scripts/check_floorplan.tcl
