@@ -8,17 +8,19 @@ OPENROAD_COMMON := $(FLOW_COMMON) flow/setup.tcl flow/units.tcl flow/constraints
 
 INPUTS_synth := $(RTL) $(FLOW_COMMON) flow/synth.tcl flow/synth_report.tcl flow/setup.tcl flow/units.tcl
 INPUTS_floorplan := $(OPENROAD_COMMON) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl
+INPUTS_global_place := $(OPENROAD_COMMON) flow/global_place.tcl
 INPUTS_place := $(OPENROAD_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl
 
 OPENROAD := openroad -exit -no_init -no_splash
 
-.PHONY: synth floorplan place early check-floorplan clean-flow FORCE
+.PHONY: synth floorplan global_place place early check-floorplan check-placed clean-flow FORCE
 .DELETE_ON_ERROR:
 
 RESULTS := $(BUILD)/results
 
 synth: $(RESULTS)/synth.v
 floorplan: $(RESULTS)/floorplan.odb
+global_place: $(RESULTS)/global_placed.odb
 place: $(RESULTS)/placed.odb
 
 # a stage is redone when the hash of its inputs changes. Dates don't serve, because every
@@ -44,15 +46,22 @@ $(RESULTS)/floorplan.odb: $(RESULTS)/synth.v $(BUILD)/floorplan.inputs
 	@$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
 	@cat $(BUILD)/reports/floorplan.txt
 
-$(RESULTS)/placed.odb: $(RESULTS)/floorplan.odb $(BUILD)/place.inputs
+$(RESULTS)/global_placed.odb: $(RESULTS)/floorplan.odb $(BUILD)/global_place.inputs
+	@$(call run,global_place,$(OPENROAD) flow/global_place.tcl)
+
+$(RESULTS)/placed.odb: $(RESULTS)/global_placed.odb $(BUILD)/place.inputs
 	@$(call run,place,$(OPENROAD) flow/place.tcl)
 	@cat $(BUILD)/reports/place_summary.txt
 
-early: $(RESULTS)/placed.odb
-	signoff run signoff/yaqui_dds.toml -j $(NUM_CORES) --early $(RESULTS)/placed.odb --out $(BUILD)/early
+early: $(RESULTS)/global_placed.odb
+	signoff run signoff/yaqui_dds.toml -j $(NUM_CORES) --early $(RESULTS)/global_placed.odb --out $(BUILD)/early
 
-check-floorplan: $(RESULTS)/floorplan.odb $(RESULTS)/placed.odb
+check-floorplan: $(RESULTS)/floorplan.odb $(RESULTS)/global_placed.odb
 	CHECK_DB=$(RESULTS)/floorplan.odb CHECK_STAGE=floorplan $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$(RESULTS)/global_placed.odb CHECK_STAGE=global_placed $(OPENROAD) scripts/check_floorplan.tcl
+
+# the scan chains are stitched in the place stage
+check-placed: $(RESULTS)/placed.odb
 	CHECK_DB=$(RESULTS)/placed.odb CHECK_STAGE=placed $(OPENROAD) scripts/check_floorplan.tcl
 
 clean-flow:
