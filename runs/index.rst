@@ -76,3 +76,13 @@ Every run of the flow that decided something, in order. Slacks are at the slow c
      - 0 judged (56 of 276 windows)
      - 12,666
      - ``r06-first-full-pass.rst``
+   * - r07
+     - ea5ee46
+     - whole sign-off (FAIL: a stale pending row only)
+     - +21.9
+     - 0
+     - +4.2
+     - 0
+     - 0 judged (56 of 276 windows)
+     - 12,877
+     - ``r07-closure.rst``
