@@ -1,4 +1,5 @@
-"""Placement picture of a DEF, cells coloured by unit (python3 scripts/layout_png.py DEF PNG [WIDTH])."""
+"""Placement picture of a DEF, cells coloured by unit under the M8 and M9 straps of the grid
+(python3 scripts/layout_png.py DEF PNG [WIDTH])."""
 
 import glob
 import os
@@ -50,7 +51,15 @@ def parse(path):
         part = text[text.index("\nBLOCKAGES"):text.index("END BLOCKAGES")]
         for rect in re.findall(r"PLACEMENT[^;]*?RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", part, re.S):
             blockages.append([int(v) / units for v in rect])
-    return units, die, cells, blockages
+    straps = []
+    if "\nSPECIALNETS" in text:
+        part = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
+        pattern = r"(?:ROUTED|NEW) (M8|M9) (\d+) \+ SHAPE STRIPE \( (\S+) (\S+) \) \( (\S+) (\S+) \)"
+        for layer, wide, x0, y0, x1, y1 in re.findall(pattern, part):
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            straps.append((layer, int(wide) / units, int(x0) / units, int(y0) / units, int(x1) / units, int(y1) / units))
+    return units, die, cells, blockages, straps
 
 
 def write_png(path, image):
@@ -70,7 +79,7 @@ def main():
     source, target = sys.argv[1], sys.argv[2]
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
     sizes = masters()
-    units, die, cells, blockages = parse(source)
+    units, die, cells, blockages, straps = parse(source)
     scale = width / (die[2] - die[0])
     height = int(round((die[3] - die[1]) * scale))
     image = np.full((height, width, 3), 255, dtype=np.uint8)
@@ -97,6 +106,15 @@ def main():
         else:
             colour = next((c for p, c in patterns if p.search(name)), np.array(OTHER, dtype=np.uint8))
         paint(x, y, x + w, y + h, colour)
+
+    # straps drawn see-through, so the cells under them stay visible
+    for layer, wide, x0, y0, x1, y1 in straps:
+        left = int((min(x0, x1) - wide / 2 - die[0]) * scale)
+        right = max(left + 1, int((max(x0, x1) + wide / 2 - die[0]) * scale))
+        top = height - max(int((max(y0, y1) + wide / 2 - die[1]) * scale), 1)
+        bottom = max(top + 1, height - int((min(y0, y1) - wide / 2 - die[1]) * scale))
+        area = image[max(top, 0):bottom, max(left, 0):right]
+        area[:] = (area * 0.75 + np.array((40, 40, 40)) * 0.25).astype(np.uint8)
     write_png(target, image)
 
 
