@@ -75,21 +75,31 @@ proc net_figures {name} {
   }
   set driver_arrival [pin_arrival $driver]
   set load_slew 0.0
-  set delay 0.0
+  set delay ""
   foreach load $loads {
     set load_slew [expr {max($load_slew, [get_property $load slew_max])}]
-    set delay [expr {max($delay, [pin_arrival $load] - $driver_arrival)}]
+    set arrival [pin_arrival $load]
+    if {$arrival ne "" && $driver_arrival ne ""} {
+      set delay [expr {$delay eq "" ? $arrival - $driver_arrival : max($delay, $arrival - $driver_arrival)}]
+    }
   }
   return [list [get_property $driver slew_max] $load_slew $delay]
 }
 
+# the later of rise and fall, or nothing on a pin that no timed path crosses (a constant or
+# an unclocked net)
 proc pin_arrival {pin} {
-  set rise [get_property $pin arrival_max_rise]
-  set fall [get_property $pin arrival_max_fall]
-  if {![string is double -strict $rise] || ![string is double -strict $fall]} {
-    error "wire_estimates: no arrival at [get_full_name $pin]"
+  set arrivals {}
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $arrival]} {
+      error "wire_estimates: unreadable arrival $arrival at [get_full_name $pin]"
+    }
+    if {abs($arrival) < 1e20} {
+      lappend arrivals $arrival
+    }
   }
-  return [expr {max($rise, $fall)}]
+  return [expr {[llength $arrivals] ? [tcl::mathfunc::max {*}$arrivals] : ""}]
 }
 
 set figures {}
@@ -116,7 +126,12 @@ foreach name [dict keys $chosen] {
   set row [format "%-40s %7.1f %5d " $name [expr {double($length) / $dbu}] $loads]
   foreach field {1 2} {
     foreach estimate {placement global_route extracted} {
-      append row [format " %6.1f" [lindex [dict get $figures $name $estimate] $field]]
+      set value [lindex [dict get $figures $name $estimate] $field]
+      if {$value eq ""} {
+        append row [format " %6s" -]
+      } else {
+        append row [format " %6.1f" $value]
+      }
     }
     append row " "
   }
