@@ -2,42 +2,46 @@
 
 Yaqui-DDS is one drive channel of a silicon spin-qubit controller: a 16-tone electron-spin-resonance drive synthesizer that sums its tones into one complex 16-bit sample a cycle for an external I/Q upconverter. Four lanes each produce one tone sample a cycle (phase update with a Stark-shift correction from a gate-voltage sample, sine and cosine, a chirped envelope from the lane's own SRAM), and two half-band interpolators with CSD coefficients raise the frame rate to the DAC rate. It is built as one flat hard macro on ASAP7 at 941 ps (1.0625 GHz), with four `fakeram_256x64` SRAMs.
 
-![routed layout of run r06](runs/r06/routed.png)
+![placement of run r08 by unit, under the M8 and M9 straps](runs/r08/layout.png)
 
-The picture is the routed layout of run r06, drawn from its GDS by `scripts/gds_png.py`: wires on M3 (green), M4 (ochre), M5 (red), M6 (violet) and M7 (teal) under the outlines of the M8 and M9 power straps. The four SRAMs stand in the two columns at a quarter and three quarters of the width, with the lanes beside them, the context file in the middle, the gate input strip on the west edge and the filters on the east edge.
+The picture is the final placement of run r08, drawn from its DEF by `scripts/layout_png.py`: cells coloured by unit under the see-through M8 and M9 straps of the grid. The four SRAMs (dark grey) stand in two columns beside the west and east edges, two in each, with the gate input unit (cyan) in the strip west of them and the second half-band filter (dark teal) in the strip east of them. Lane 0 (red) and lane 1 (orange) fill the west half beside their SRAMs, lanes 2 (green) and 3 (blue) the north-east and south, the context file (violet) the middle, with the command unit (yellow) under the north pins, the summing tree (pink) and the first half-band filter (olive) toward the east.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| tone samples per cycle | at least 4.0 | 4.0 | sign-off of r06, a55406e |
-| gate sample to first DAC sample | at most 32 cycles | 28 cycles | sign-off of r06, a55406e |
-| bit-exact against the model | every output, every cycle | 9 of 9 runs pass on the RTL; the synthesized and final netlists pass (gatesim) | sign-off of r06, a55406e |
-| line and branch coverage | 90% each | 100% lines, 100% branches | sign-off of r06, a55406e |
-| mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (the other two proved equivalent), 20 of 20 | sign-off of r06, a55406e |
-| cells | at most 107,000 planned (1.5 times at synthesis) | 72,305 at synthesis, 75,675 placed | sign-off of r06, a55406e |
-| setup and hold, SS, TT and FF, both modes, 5% OCV | no negative slack | setup +15.5 ps (SS), hold +2.7 ps (FF) | sign-off of r06, a55406e |
-| clock-pin slew at TT | at most 60 ps | 34.7 ps | sign-off of r06, a55406e |
-| slew, capacitance | Liberty's limits | capacitance met; slew missed on one net: 49 pins at SS, worst 369 ps against 320 ps (open, `signoff/pending`) | sign-off of r06, a55406e |
-| utilization | 52% | 52.6% with the SRAMs (50.3% at floorplan) | sign-off of r06, a55406e |
-| outline | 2:1, long north and south edges | core 220.32 by 110.16 um, die 228.96 by 114.48 um | r06 |
-| SLVT share | at most 32% of cells | 13.3% of placed cells | `scripts/targets.sh` on r06 |
-| context file, placed area | reported | 1,165.9 um2 in 7,567 cells | `scripts/targets.sh` on r06 |
-| context file, worst read-port slack | reported | +565.6 ps at SS, extracted | `scripts/targets.sh` on r06 |
-| static IR drop per rail | 2.5% | 1.82% VDD, 1.22% VSS, at 55.8 mW (TT, workload) | sign-off of r06, a55406e |
-| routing | M1 to M7 for signals, M8 and M9 for power | no net above M7, 0 router markers, no open or short | sign-off of r06, a55406e |
-| DRC and LVS | no class beyond a stock block's | DRC: no judged marker on the 56 of 276 windows that the deck ran, nor on 56 more drawn with `--seed 2`; LVS passed (metal traced to cell pins, no device deck for the kit) | sign-off of r06, a55406e |
+| tone samples per cycle | at least 4.0 | 4.0 | r08, cdb0db1 |
+| gate sample to first DAC sample | at most 32 cycles | 28 cycles | r08, cdb0db1 |
+| bit-exact against the model | every output, every cycle | 9 of 9 runs pass on the RTL; the synthesized and final netlists pass from three random starts and from all ones (gatesim) | r08, cdb0db1 |
+| line and branch coverage | 90% each | 100% of 435 lines, 100% of 198 branches | r08, cdb0db1 |
+| mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (the other two proved equivalent), 20 of 20 | r08, cdb0db1 |
+| cells | at most 107,000 planned (1.5 times at synthesis) | 72,305 at synthesis, 74,653 final (9,822 um2) | r08, cdb0db1 |
+| setup and hold, SS, TT and FF, both modes, 5% OCV | no negative slack | setup +27.1 ps (SS, an output path; +29.6 ps between registers), hold +4.5 ps (FF) | r08, cdb0db1 |
+| clock-pin slew at TT | at most 60 ps | 37.0 ps | r08, cdb0db1 |
+| port-register skew against the mean arrival | at most 47.05 ps in `func` | 20.9 ps (SS), 17.5 ps (FF), 286 port registers | r08, cdb0db1 |
+| slew, capacitance | Liberty's limits | slew 263.2 ps (SS) against 320 ps, capacitance 9.8 fF (FF) against 23.0 fF; no signal net over 32 loads | r08, cdb0db1 |
+| utilization | 52% | 52.46% with the SRAMs (50.3% at floorplan) | `scripts/targets.sh` on r08, cdb0db1 |
+| outline | 2:1, long north and south edges | core 220.32 by 110.16 um, die 228.96 by 114.48 um (26,211 um2) | r08, cdb0db1 |
+| SLVT share | at most 32% of cells | 13.54% of final cells | `scripts/targets.sh` on r08, cdb0db1 |
+| context file, placed area | reported | 1,166.0 um2 in 7,567 cells | `scripts/targets.sh` on r08, cdb0db1 |
+| context file, worst read-port slack | reported | +543.2 ps at SS, extracted (lane 1; lanes 0, 2, 3: +600.9, +600.5, +603.0 ps) | `scripts/targets.sh` on r08, cdb0db1 |
+| power | reported | 55.8 mW at TT on the sustained workload (an estimate, since the SRAM model is typical only) | r08, cdb0db1 |
+| static IR drop per rail | 2.5% | 1.87% VDD, 1.27% VSS (an estimate, as power) | r08, cdb0db1 |
+| routing | M1 to M7 for signals, M8 and M9 for power | no net above M7, 0 router markers, no open or short | r08, cdb0db1 |
+| DRC and LVS | no class beyond a stock block's | DRC: no judged marker in four draws of 56 windows (146 of the 276 windows), only markers of rules that stock blocks break too; LVS passed (metal traced to cell pins, no device deck for the kit) | r08, cdb0db1 |
 
-The design is not signed off. The last whole run (r06, `make signoff` at commit a55406e) ended SIGNOFF OPEN: 26 checks passed and one, `electrical`, failed only on the row listed in `signoff/pending` (slew on one wide net of the gate input unit). The run was made in one clone, whose stages were built once and redone where a later commit changed their inputs, so every stage of the final database matches the scripts of a55406e.
+The design is signed off. Run r08, one uninterrupted `make signoff` from a fresh clone of commit cdb0db1 with an empty `build/`, gave SIGNOFF PASS (28 checks passed, six not applicable with the reasons in its record) and passed the project's own scripts. `signoff run --release` on the same build, at commit 52a9876 with the run's figures recorded in `runs/signoff.csv`, gave SIGNOFF PASS with `lock` and `record` judged. The record is `runs/r08-signoff.rst`. Later commits change only documents, records and scripts that the flow does not run.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the reference model; the RTL, frozen; the testbench with nine runs, coverage and mutants; the flow from synthesis to GDS with scan, clock tree, routing and a hold ECO as a scripted stage; the hand-off views (`make views`); the whole `signoff` run in both modes; and the project's own scripts on the final layout (scan flush through all eight chains, four-state reset check, targets, power sources).
+Closed: the specification, interface and review table; the reference model; the RTL, frozen; the testbench with nine runs, coverage and mutants; the flow from synthesis to GDS with scan, clock tree, routing and a hold ECO as a scripted stage; the whole `signoff` run in both modes; and the project's own scripts on the final layout (scan flush through all eight chains, four-state reset check, targets, power sources). `signoff/pending` is empty.
 
 Open:
 
-- Slew on one net (`signoff/pending`). A buffer ECO on the routed design needs incremental detailed routing, which did not work in this flow (run r06); the fix is a slew margin in the repair after global route at the next full rebuild.
-- The deck runs on a sample of windows; the rest of the die is covered only by the router's own checker and the trace of `lvs`.
+- Hold padding at the `gate_` input ports. The port registers on the west edge are clocked after the mean arrival from which the budgets count, so each of their 97 inputs carries about four hold buffers (380 of the 884 in r08). A branch of the clock tree that reaches them at the mean arrival would remove them; it has not been built.
+- The deck runs on a sample of windows. Four draws covered 146 of the 276 windows of r08's layout; the other 130 are covered only by the router's own checker and the wire trace of `lvs`.
+- Detailed route has not been compared between two builds of one commit; every stage before it was byte-identical in two builds (run r07).
+- The hand-off views are built but not yet read back as a top level would use them, and the Liberty models were written with the SDC's driving cells, whose effect on the models was not checked.
 - The design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## RTL freeze
@@ -50,26 +54,26 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 
 ## Test command
 
-`make ci` is the test command; `.ci/run` installs what it uses and calls it. It took about 35 minutes on a clean clone of a55406e and runs, in order:
+`make ci` is the test command; `.ci/run` installs what it uses and calls it. The flow in CI stops at global placement, and the checks that apply there run on the globally placed database. The generated-file check runs first, the function and four-state checks run beside the flow, and the placement checks follow global placement in two lanes. On a clean build at `NUM_CORES=4`, with an 8-thread build running beside it, it took 12.6 minutes (756 s), of which global placement took 450 s.
 
 | Step | Command | Fails on |
 |---|---|---|
 | generated files | `make check-generated` | a sine table, CSD package or vector file that differs from its generator's output |
-| function | `signoff run signoff/yaqui_dds.toml --only lock,design,bench,coverage,mutants` | any failed check, coverage under 90% of lines or branches |
-| flow to placement | `make place` | a crash, an illegal placement |
+| function | `signoff run signoff/yaqui_dds.toml -j N --only lock,design,bench,coverage,mutants` | any failed check, coverage under 90% of lines or branches |
+| flow to global placement | `make global_place` | a crash in synthesis, floorplan or global placement |
 | size | `signoff run signoff/yaqui_dds.toml --only size` | a synthesized netlist over 1.5 times the planned cells |
-| placement check | `scripts/check_place.sh` | an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an untied supply pin |
-| targets | `scripts/targets.sh build/flow/results/placed.odb` | utilization, 2:1 outline or SLVT share out of bounds, or a figure that cannot be measured |
-| early sign-off | `make early` | a failed constraint or tap check |
+| placement check | `scripts/check_place.sh --global build/flow/results/global_placed.odb` | an unconstrained endpoint, a constraint that matches nothing, an illegal macro, a supply pin that the database's rules leave untied, a supply grid that is not connected |
+| targets | `scripts/targets.sh build/flow/results/global_placed.odb` | utilization, 2:1 outline or SLVT share out of bounds, or a figure that cannot be measured |
+| early sign-off | `make early` (on the global placement) | a failed constraint or tap check |
 | power sources | `scripts/check_power_sources.sh build/flow/results/floorplan.odb` | feed points in `signoff/yaqui_dds.toml` that differ from the strap ends of the floorplan's grid |
-| floorplan check | `make check-floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, scan flops, routing layers |
+| floorplan check | `make check-floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, scan flops, routing layers, an unplaced cell |
 | four-state reset | `tests/xcheck/run.sh` | an unknown control output after a minimum-length reset |
 
-It ends with a line `N passed, N failed`.
+It ends with a line `N passed, N failed`. The scan chains are stitched in the place stage, which CI does not run, so their checks run in `make check-placed` and the scan flush of `make signoff`.
 
 ## Sign-off
 
-`make signoff` builds every stage from the checkout to GDS (synthesis, floorplan, placement with scan, clock tree, global and detailed route, hold ECO, final and GDS), writes the hand-off views, and then runs `scripts/signoff.sh`: the whole `signoff run signoff/yaqui_dds.toml` in both modes, the scan flush through every chain of the final netlist, the four-state reset check and the targets script on the final database. It prints one line a step and the sign-off verdict, and fails unless every step passes and the verdict is PASS or OPEN. On 8 threads the stages take about two and a half hours, detailed route 92 minutes of it, and the whole run about 25 minutes. `SIGNOFF_ARGS=--record make signoff` renews `runs/signoff.csv`.
+`make signoff` builds every stage from the checkout to GDS (synthesis, floorplan, placement with scan, clock tree, global and detailed route, hold ECO, final and GDS), writes the hand-off views, and then runs `scripts/signoff.sh`: the whole `signoff run signoff/yaqui_dds.toml` in both modes, the scan flush through every chain of the final netlist, the four-state reset check and the targets script on the final database. It prints one line a step with its time and the sign-off verdict, and fails unless every step passes and the verdict is PASS or OPEN. On 8 threads the whole of it took 81 minutes in run r08, detailed route 43 minutes and the sign-off run 17 minutes of it. `SIGNOFF_ARGS=--record make signoff` renews `runs/signoff.csv`, which is then committed, and `signoff run signoff/yaqui_dds.toml --release` on the same build judges the recorded figures and the lock as well.
 
 ## Layout of the repository
 
