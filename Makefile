@@ -120,7 +120,10 @@ $(RESULTS)/final.gds: $(RESULTS)/final.odb
 # parasitics and constraints
 VIEWS := $(BUILD)/views
 .PHONY: views signoff
-views: $(VIEWS)/yaqui_dds_slow.lib $(VIEWS)/yaqui_dds_fast.lib $(VIEWS)/yaqui_dds_typical.lib
+views: $(VIEWS)/yaqui_dds.lef $(VIEWS)/yaqui_dds_slow.lib $(VIEWS)/yaqui_dds_fast.lib $(VIEWS)/yaqui_dds_typical.lib
+
+$(VIEWS)/yaqui_dds.lef: $(RESULTS)/final.odb $(FLOW_COMMON) flow/abstract.tcl
+	@$(call run,views_abstract,$(OPENROAD) flow/abstract.tcl)
 
 $(VIEWS)/yaqui_dds_%.lib: $(RESULTS)/final.gds flow/views.tcl
 	@$(call run,views_$*,VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)

@@ -1,5 +1,5 @@
-# hand-off views of the final layout: an abstract LEF, a Liberty timing model for one corner,
-# and the constraints as the tool reads them. A session loads one corner only, since with
+# hand-off views of the final layout: a Liberty timing model for one corner and the
+# constraints as the tool reads them. A session loads one corner only, since with
 # several corners loaded the fast model gets the slow corner's delays.
 source flow/settings.tcl
 source flow/libraries.tcl
@@ -28,6 +28,5 @@ read_spef $results/final.spef
 
 write_timing_model -library_name yaqui_dds_$corner $views/yaqui_dds_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/yaqui_dds.lef
   write_sdc $views/yaqui_dds_func.sdc
 }
