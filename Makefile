@@ -116,18 +116,44 @@ $(RESULTS)/final.odb: $(RESULTS)/routed.odb $(RESULTS)/eco_swaps.tcl $(BUILD)/fi
 $(RESULTS)/final.gds: $(RESULTS)/final.odb
 	@$(call run,gds,klayout -zz -rd results=$(abspath $(RESULTS)) -rd platform=$(FLOW_HOME)/platforms/asap7 -r flow/stream_gds.py)
 
-# hand-off views: abstract, timing models for each corner (one session a corner), netlist,
-# parasitics and constraints
+# hand-off views of the final layout, each timing view in a session of its own
 VIEWS := $(BUILD)/views
+VIEW_WORK := $(BUILD)/views_work
+VIEW_CORNERS := slow typical fast
+VIEW_INPUTS := $(RESULTS)/final.odb $(RESULTS)/final.spef $(FLOW_COMMON) flow/views.tcl
 .PHONY: views signoff
-views: $(VIEWS)/yaqui_dds.lef $(VIEWS)/yaqui_dds_slow.lib $(VIEWS)/yaqui_dds_fast.lib $(VIEWS)/yaqui_dds_typical.lib
+views: $(VIEWS)/yaqui_dds.gds $(VIEWS)/yaqui_dds.lef $(VIEWS)/yaqui_dds.v $(VIEWS)/yaqui_dds.spef \
+  $(VIEWS)/yaqui_dds_func.sdc $(VIEWS)/yaqui_dds_shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/yaqui_dds_$(corner).lib)
+
+$(VIEWS)/yaqui_dds.gds: $(RESULTS)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/yaqui_dds.v: $(RESULTS)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# one extraction serves every corner
+$(VIEWS)/yaqui_dds.spef: $(RESULTS)/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(VIEWS)/yaqui_dds.lef: $(RESULTS)/final.odb $(FLOW_COMMON) flow/abstract.tcl
 	@$(call run,views_abstract,$(OPENROAD) flow/abstract.tcl)
 
-$(VIEWS)/yaqui_dds_%.lib: $(RESULTS)/final.gds flow/views.tcl
-	@$(call run,views_$*,VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
-	@cp $(RESULTS)/final.v $(RESULTS)/final.spef $(RESULTS)/final.gds $(VIEWS)/
+$(VIEWS)/yaqui_dds_%.sdc: $(VIEW_INPUTS) flow/constraints/%.sdc
+	@$(call run,views_$*_sdc,VIEW_CORNER=slow VIEW_STEP=sdc VIEW_MODE=$* $(OPENROAD) flow/views.tcl)
+
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/reference_$(corner).txt)
+# the reference step also writes the inputs' slews (slews_CORNER.sdc) for the model step
+$(VIEW_WORK)/reference_%.txt: $(VIEW_INPUTS) flow/constraints/func.sdc
+	@$(call run,views_$*_reference,VIEW_CORNER=$* VIEW_STEP=reference $(OPENROAD) flow/views.tcl)
+
+# the model step also writes the reference's arrival (yaqui_dds_CORNER_reference.tcl)
+$(VIEWS)/yaqui_dds_%.lib: $(VIEW_WORK)/reference_%.txt $(VIEW_INPUTS) flow/constraints/func.sdc \
+  flow/derate_sdf.py
+	@$(call run,views_$*,VIEW_CORNER=$* VIEW_STEP=model $(OPENROAD) flow/views.tcl)
 
 # every stage from this checkout to GDS and the views, the whole sign-off run and the
 # project's own scripts on the final layout
