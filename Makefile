@@ -150,9 +150,10 @@ $(VIEWS)/yaqui_dds_%.sdc: $(VIEW_INPUTS) flow/constraints/%.sdc
 $(VIEW_WORK)/reference_%.txt: $(VIEW_INPUTS) flow/constraints/func.sdc
 	@$(call run,views_$*_reference,VIEW_CORNER=$* VIEW_STEP=reference $(OPENROAD) flow/views.tcl)
 
-# the model step also writes the reference's arrival (yaqui_dds_CORNER_reference.tcl)
+# the model step also writes the early model (yaqui_dds_CORNER_early.lib) and the reference's
+# arrival (yaqui_dds_CORNER_reference.tcl)
 $(VIEWS)/yaqui_dds_%.lib: $(VIEW_WORK)/reference_%.txt $(VIEW_INPUTS) flow/constraints/func.sdc \
-  flow/derate_sdf.py
+  flow/derate_sdf.py flow/early_liberty.py
 	@$(call run,views_$*,VIEW_CORNER=$* VIEW_STEP=model $(OPENROAD) flow/views.tcl)
 
 # every stage from this checkout to GDS and the views, the whole sign-off run and the

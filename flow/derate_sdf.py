@@ -13,6 +13,7 @@ parser.add_argument("sink")
 parser.add_argument("--cell", nargs=2, type=float, required=True, metavar=("EARLY", "LATE"))
 parser.add_argument("--net", nargs=2, type=float, required=True, metavar=("EARLY", "LATE"))
 parser.add_argument("--macro", nargs=3, required=True, metavar=("CELL", "EARLY", "LATE"))
+parser.add_argument("--early", action="store_true", help="the derated min delay in both places")
 arguments = parser.parse_args()
 macro = arguments.macro[0]
 macro_derates = (float(arguments.macro[1]), float(arguments.macro[2]))
@@ -20,6 +21,8 @@ macro_derates = (float(arguments.macro[1]), float(arguments.macro[2]))
 
 def scale(line, derates):
     early, late = derates
+    if arguments.early:
+        return triple.sub(lambda m: "(%.4f::%.4f)" % ((float(m.group(1)) * early,) * 2), line)
     return triple.sub(lambda m: "(%.4f::%.4f)" % (float(m.group(1)) * early, float(m.group(2)) * late), line)
 
 

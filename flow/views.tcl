@@ -108,3 +108,30 @@ suppress_message STA 191
 read_sdf $work/delays_${corner}_derated.sdf
 report_annotated_delay
 write_timing_model -library_name yaqui_dds_$corner -cell_name yaqui_dds $views/yaqui_dds_$corner.lib
+
+# A Liberty arc has one delay, and the model's clock-to-output arcs are the late ones, which
+# hide hold misses at the top level. The early model, read with -min, takes those arcs from a
+# model written from early delays only, and its other arcs from the model above.
+puts [exec python3 flow/derate_sdf.py $delays $work/delays_${corner}_early.sdf {*}$derates --early]
+read_sdf $work/delays_${corner}_early.sdf
+write_timing_model -library_name yaqui_dds_${corner}_early -cell_name yaqui_dds $work/early_$corner.lib
+
+# shortest path to each output. The delays are derated already, so the derates are taken off.
+unset_timing_derate
+set shifts $work/early_shifts_$corner.txt
+set file [open $shifts w]
+foreach port [all_outputs] {
+  set line [get_full_name $port]
+  foreach edge {rise fall} {
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -from [all_registers -clock_pins] -${edge}_to $port \
+        -path_delay $side] 0]
+      set arrival($side) [get_property [lindex [get_property $path points] end] arrival]
+    }
+    append line [format " %.4f" [expr {$arrival(max) - $arrival(min)}]]
+  }
+  puts $file $line
+}
+close $file
+puts [exec python3 flow/early_liberty.py $views/yaqui_dds_$corner.lib $work/early_$corner.lib \
+  $shifts $views/yaqui_dds_${corner}_early.lib yaqui_dds_${corner}_early]
