@@ -121,7 +121,7 @@ VIEWS := $(BUILD)/views
 VIEW_WORK := $(BUILD)/views_work
 VIEW_CORNERS := slow typical fast
 VIEW_INPUTS := $(RESULTS)/final.odb $(RESULTS)/final.spef $(FLOW_COMMON) flow/views.tcl
-.PHONY: views signoff
+.PHONY: views signoff check-views
 views: $(VIEWS)/yaqui_dds.gds $(VIEWS)/yaqui_dds.lef $(VIEWS)/yaqui_dds.v $(VIEWS)/yaqui_dds.spef \
   $(VIEWS)/yaqui_dds_func.sdc $(VIEWS)/yaqui_dds_shift.sdc \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/yaqui_dds_$(corner).lib)
@@ -155,6 +155,10 @@ $(VIEW_WORK)/reference_%.txt: $(VIEW_INPUTS) flow/constraints/func.sdc
 $(VIEWS)/yaqui_dds_%.lib: $(VIEW_WORK)/reference_%.txt $(VIEW_INPUTS) flow/constraints/func.sdc \
   flow/derate_sdf.py flow/early_liberty.py
 	@$(call run,views_$*,VIEW_CORNER=$* VIEW_STEP=model $(OPENROAD) flow/views.tcl)
+
+# each model read back as a black box against the block's own timing, one corner a session
+check-views: views
+	scripts/check_views.sh
 
 # every stage from this checkout to GDS and the views, the whole sign-off run and the
 # project's own scripts on the final layout

@@ -91,6 +91,9 @@ These checks are the project's own. Each was seen to fail on a bad input.
    * - ``make check-generated``
      - the sine table, CSD package and vectors equal their generators' output
      - the sine table scale changed in its generator (the ROM and every vector file differ from the committed ones)
+   * - ``make check-views``
+     - the abstract's signal pins equal the layout's in shape, layer and edge, every M8 and M9 strap is a supply pin, and the obstructions cover exactly M1 to M7. At each corner the timing models, as a black box under a top of one instance with the block's clock, budgets, driving cell and load, give the block's own worst setup and hold slack at the inputs and outputs of the ``cmd``, ``gate`` and ``dac`` interfaces within 1% or 2 ps, whichever is larger
+     - the fast models read in at the slow corner (every row, ``cmd_ready`` hold 150 ps under the flat figure), and run r07's views from the earlier flow (every row, 7 to 101 ps over the flat figures, and an abstract with the M8 straps only as slivers at the die edge and obstructions on M8, M9 and the implant layers)
 
 Not run
 -------

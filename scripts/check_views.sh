@@ -1,0 +1,98 @@
+#!/usr/bin/env bash
+# Reads the hand-off views back as the top level would: the abstract against the final
+# database, and at each corner the timing model as a black box against the block's own flat
+# timing in func. CHECK_MODEL_FOR_CORNER=CORNER=FILE puts another model in at that corner.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export BUILD_DIR=${BUILD_DIR:-build/flow}
+export NUM_CORES=${NUM_CORES:-4}
+corners=${CHECK_CORNERS:-slow typical fast}
+work=$BUILD_DIR/views_check
+rm -rf "$work"
+mkdir -p "$work"
+failed=0
+
+session() {
+  local name=$1
+  shift
+  env "$@" timeout 3600 openroad -exit -no_init -no_splash scripts/check_views.tcl > "$work/$name.log" 2>&1
+  local status=$?
+  if [ "$status" -ne 0 ]; then
+    echo "FAIL $name: exit $status, see $work/$name.log"
+    grep -v '^\[INFO' "$work/$name.log" | tail -n 5
+    failed=1
+  fi
+  return "$status"
+}
+
+# abstract
+session abstract CHECK_ROLE=abstract
+grep -E '^(ports|clk|cmd|gate|dac|rst|scan|test|VDD|VSS|obstructions|abstract)' "$work/abstract.log"
+grep -qx 'abstract: pass' "$work/abstract.log" || failed=1
+
+# timing: worst slack at each interface, model against flat
+rows="cmd,input,setup cmd,input,hold cmd,output,setup cmd,output,hold
+gate,input,setup gate,input,hold gate,output,setup gate,output,hold
+dac,output,setup dac,output,hold"
+printf '\n%-8s %-5s %-7s %-6s %10s %10s %8s %8s  %-16s %s\n' corner ports dir check flat_ps model_ps diff_ps limit_ps port result
+for corner in $corners; do
+  model_args=()
+  if [[ ${CHECK_MODEL_FOR_CORNER:-} == "$corner="* ]]; then
+    model_args=(CHECK_MODEL="${CHECK_MODEL_FOR_CORNER#*=}")
+    echo "$corner: model ${CHECK_MODEL_FOR_CORNER#*=}"
+  fi
+  session "${corner}_flat" CHECK_ROLE=flat CHECK_CORNER="$corner" || continue
+  session "${corner}_top" CHECK_ROLE=top CHECK_CORNER="$corner" "${model_args[@]}" || continue
+  flat=$work/${corner}_flat.txt
+  top=$work/${corner}_top.txt
+  reference=$BUILD_DIR/views/yaqui_dds_${corner}_reference.tcl
+  # every line must be a figure, the reference or the end mark
+  for file in "$flat" "$top"; do
+    if [ "$(tail -n 1 "$file")" != end ]; then
+      echo "FAIL $corner: $file has no end mark"
+      failed=1
+    fi
+    if grep -Evq '^(figure (cmd|gate|dac) (input|output) (setup|hold) -?[0-9]+\.[0-9]+ \S+|reference \S+|end)$' "$file"; then
+      echo "FAIL $corner: unparsed line in $file:"
+      grep -Ev '^(figure (cmd|gate|dac) (input|output) (setup|hold) -?[0-9]+\.[0-9]+ \S+|reference \S+|end)$' "$file"
+      failed=1
+    fi
+  done
+  # the model's reference must be the register that the flat timing counts from
+  flat_reference=$(awk '$1 == "reference" {print $2}' "$flat")
+  if ! grep -qF "count from $flat_reference," "$reference"; then
+    echo "FAIL $corner: the flat timing counts from $flat_reference, $(head -n 1 "$reference")"
+    failed=1
+  fi
+  for row in $rows; do
+    IFS=, read -r ports direction check <<< "$row"
+    key="figure $ports $direction $check "
+    flat_lines=$(grep -c "^$key" "$flat")
+    top_lines=$(grep -c "^$key" "$top")
+    if [ "$flat_lines" -ne 1 ] || [ "$top_lines" -ne 1 ]; then
+      echo "FAIL $corner $ports $direction $check: $flat_lines flat and $top_lines model figures"
+      failed=1
+      continue
+    fi
+    read -r _ _ _ _ flat_slack port <<< "$(grep "^$key" "$flat")"
+    read -r _ _ _ _ top_slack _ <<< "$(grep "^$key" "$top")"
+    line=$(awk -v f="$flat_slack" -v t="$top_slack" 'BEGIN {
+      diff = t - f
+      limit = 0.01 * (f < 0 ? -f : f)
+      if (limit < 2.0) limit = 2.0
+      verdict = (diff <= limit && diff >= -limit) ? "pass" : "FAIL"
+      printf "%10.2f %10.2f %8.2f %8.2f|%s", f, t, diff, limit, verdict
+    }')
+    verdict=${line#*|}
+    printf '%-8s %-5s %-7s %-6s %s  %-16s %s\n' "$corner" "$ports" "$direction" "$check" "${line%|*}" "$port" "$verdict"
+    [ "$verdict" = FAIL ] && failed=1
+  done
+done
+
+if [ "$failed" -eq 0 ]; then
+  echo "check_views: PASS"
+else
+  echo "check_views: FAIL"
+fi
+exit "$failed"
