@@ -6,7 +6,7 @@ Yaqui-DDS is delivered as one flat hard macro with a single clock. These notes g
 Placement and pins
 ------------------
 
-The macro is a 2:1 rectangle with its long edges north and south. Its size follows the netlist: run r03 gave a core of 220.32 by 110.16 um inside a die of 228.96 by 114.48 um. Pins lie on M4 (north and south edges) and M5 (east and west edges).
+The macro is a 2:1 rectangle with its long edges north and south. Its size follows the netlist: run r03 gave a core of 220.32 by 110.16 um inside a die of 228.96 by 114.48 um. Pins lie on M5 (north and south edges) and M4 (east and west edges).
 
 .. list-table::
    :header-rows: 1
@@ -66,4 +66,36 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its grid has M1 and M2 rails
 Hand-off views
 --------------
 
-``make views`` writes them under ``build/flow/views`` from the final layout: the GDS, an abstract LEF (``write_abstract_lef``, occupied layers bloated), the gate-level netlist, the SPEF of one extraction, the constraints as the tool reads them (``write_sdc`` of ``func``), and a Liberty timing model for each of the slow, typical and fast corners. Each model is written in an OpenROAD session that has loaded that corner alone, because with several corners loaded a fast model takes the slow corner's delays. The models are written with the ``func`` constraints, driving cells on the inputs included. Whether the tool counts those cells into the models' arcs was not checked, so a top level should compare a model with the block's own timing reports before relying on it. The views are built from run r06 but are not released: the block is not signed off.
+``make views`` writes the views under ``build/flow/views`` from the final layout. Each timing view is written in an OpenROAD session that has loaded one corner only, because with several corners loaded a fast model takes the slow corner's delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``yaqui_dds.gds``
+     - the final layout
+   * - ``yaqui_dds.lef``
+     - abstract with the signal pins on their edges and layers, every M8 and M9 strap as a pin of ``VDD`` (``USE POWER``) or ``VSS`` (``USE GROUND``), and obstructions over M1 to M7
+   * - ``yaqui_dds.v``
+     - final gate-level netlist, without fill and tap cells
+   * - ``yaqui_dds.spef``
+     - parasitics of the one extraction, which serves all three corners because the kit has one set of extraction rules
+   * - ``yaqui_dds_func.sdc``, ``yaqui_dds_shift.sdc``
+     - the block's constraints in each mode as the tool reads them at the slow corner, with the reference register resolved
+   * - ``yaqui_dds_CORNER.lib``
+     - timing model for ``slow``, ``typical`` and ``fast``
+   * - ``yaqui_dds_CORNER_early.lib``
+     - the same model with early clock-to-output arcs, to be read with ``read_liberty -min``
+   * - ``yaqui_dds_CORNER_reference.tcl``
+     - late and early arrival of the budgets' reference register, counted from the ``clk`` pin
+
+The abstract is ``write_abstract_lef -bloat_occupied_layers`` of the final database, with two changes. The floorplan makes pins of the M9 straps only, so the M8 straps are added to the supply pins first, and the obstructions on M8, M9 and the implant layers are taken out of the written file, since on M8 and M9 the block has nothing but its straps.
+
+The timing models are written from ``func.sdc`` without its driving cells and output load, because ``write_timing_model`` counts a port's driving cell into the model and the top level drives the pins again. In run r07 at SS the clock port's driving cell added 36 ps to every clock-to-output arc. Each input is given instead the slew that its driving cell gives it, since the model's setup and hold values are single numbers. ``write_timing_model`` also ignores ``set_timing_derate``, so the corner's delays are written to an SDF file, derated as in ``func.sdc`` and annotated back before the model is written. The models therefore contain the block's derates and no clock uncertainty, and a top level must set the derate of the block's instance to 1.0.
+
+A Liberty arc has one delay. The clock-to-output arcs of ``yaqui_dds_CORNER.lib`` follow the longest path with late delays, and those of ``yaqui_dds_CORNER_early.lib`` the shortest path with early delays. A top level must read both, or hold at the block's outputs reads up to 111 ps better than the block's own timing (r07, SS). The SRAMs have a typical view only, but in ``func`` no path from an input port or to an output port passes through an SRAM (r07, SS), so the models' arcs do not rest on that view.
+
+The ``func`` budgets count from the register nearest the block's mean clock arrival, at its late arrival for ``-max`` and its early arrival for ``-min``. A top level that times the block by its model has only the ``clk`` pin, so it must count the budgets from that pin plus the arrival in ``yaqui_dds_CORNER_reference.tcl``. An input delay is then ``-reference_pin`` the instance's ``clk`` pin with the budget plus ``reference_late`` for ``-max`` and ``reference_early`` for ``-min``, and an output delay the budget less ``reference_late`` for ``-max`` and less ``reference_early`` for ``-min``. ``scripts/check_views.sdc`` applies them so.
+
+``make check-views`` reads the views back in this way and compares them with the block's own timing (``doc/verification.rst``). On run r07 the models gave the block's worst setup and hold slack at every interface within 1.5 ps at all three corners. The views are not released, because the block is not signed off.
