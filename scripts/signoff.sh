@@ -22,6 +22,7 @@ step signoff whole_run
 step scanflush tests/scan/run.sh "$final"
 step xcheck tests/xcheck/run.sh
 step targets scripts/targets.sh "$final"
+step views scripts/check_views.sh
 
 echo "$passed passed, $failed failed"
 echo "signoff: $(tail -n 1 "$out/signoff.txt" 2>/dev/null)"
