@@ -62,6 +62,24 @@ Use
 
 The envelope SRAMs are not reset and hold unknown data after power-up, so the sequencer must write every envelope point that a pulse will play (``ENV_POINT``) before the first pulse. A reset keeps the SRAM contents and clears every tone, so after a reset the tones must be configured again. The gate-pulse generator should hold the gate voltage that a driven qubit sees while the tone's ``gate_active`` flag is high, because the flag covers every output sample that the tone's drive reaches, filter tail included.
 
+The flags are timed against ``dac_data`` in clock cycles, as the specification defines them (Drive-active flags and frame marker):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - High in cycle
+     - Relation to ``dac_data``
+   * - ``gate_frame``
+     - every ``g`` with ``g mod 4 = 3``, from cycle 3
+     - the sample on ``gate_sample`` in cycles ``g`` to ``g+3`` (with ``gate_valid``) steers the frame whose first output sample is on ``dac_data`` in cycle ``g+25``
+   * - ``gate_active[t]``
+     - ``T`` with ``4m+24 <= T <= 4m+71`` for some frame ``m`` in which tone ``t`` was active
+     - rises with the tone's first sample on ``dac_data`` and falls 48 cycles after the first output sample of its last active frame
+   * - ``dac_valid``
+     - from cycle 24 after reset
+     - qualifies ``dac_data`` in the same cycle
+
 Power
 -----
 
@@ -102,4 +120,10 @@ A Liberty arc has one delay. The clock-to-output arcs of ``yaqui_dds_CORNER.lib`
 
 The ``func`` budgets count from the register nearest the block's mean clock arrival, at its late arrival for ``-max`` and its early arrival for ``-min``. A top level that times the block by its model has only the ``clk`` pin, so it must count the budgets from that pin plus the arrival in ``yaqui_dds_CORNER_reference.tcl``. An input delay is then ``-reference_pin`` the instance's ``clk`` pin with the budget plus ``reference_late`` for ``-max`` and ``reference_early`` for ``-min``, and an output delay the budget less ``reference_late`` for ``-max`` and less ``reference_early`` for ``-min``. ``scripts/check_views.sdc`` applies them so.
 
-``make check-views`` reads the views back in this way and compares them with the block's own timing (``doc/verification.rst``). On run r07 the models gave the block's worst setup and hold slack at every interface within 1.5 ps at all three corners. On the views of run r08, from the signed-off layout, VIEWSR08
+``make check-views`` reads the views back in this way and compares them with the block's own timing (``doc/verification.rst``). On run r07 the models gave the block's worst setup and hold slack at every interface within 1.5 ps at all three corners. On the views of run r08's signed-off layout, written by commit 397781e, they agreed within 1.62 ps at all three corners (``runs/r08/views_check.txt``), and the abstract's pins, supply straps and obstructions matched the layout.
+
+What is signed off
+------------------
+
+Run r08 (commit cdb0db1) passed the whole ``signoff`` run in both modes with SIGNOFF PASS, and ``signoff run --release`` on its build passed with the locked limits and the recorded figures judged. Its record is ``runs/r08-signoff.rst``. Setup, hold, slew, capacitance, port-register skew, clock slew, IR drop, routing, DRC on the deck's sample of windows and the metal trace of LVS are judged by that run. Four points rest on less than a full check. The SRAM has a typical timing model only, so the figures of paths through it and the power and IR drop are estimates. The DRC deck ran on 146 of the die's 276 windows over four draws. The kit has no LVS device deck, so LVS traced the metal to the cells' pins. The hand-off views were written by a later commit from r08's layout, and ``make check-views`` was run on them apart from the sign-off run.
+

@@ -30,7 +30,7 @@ The picture is the final placement of run r08, drawn from its DEF by `scripts/la
 | routing | M1 to M7 for signals, M8 and M9 for power | no net above M7, 0 router markers, no open or short | r08, cdb0db1 |
 | DRC and LVS | no class beyond a stock block's | DRC: no judged marker in four draws of 56 windows (146 of the 276 windows), only markers of rules that stock blocks break too; LVS passed (metal traced to cell pins, no device deck for the kit) | r08, cdb0db1 |
 
-The design is signed off. Run r08, one uninterrupted `make signoff` from a fresh clone of commit cdb0db1 with an empty `build/`, gave SIGNOFF PASS (28 checks passed, six not applicable with the reasons in its record) and passed the project's own scripts. `signoff run --release` on the same build, at commit 52a9876 with the run's figures recorded in `runs/signoff.csv`, gave SIGNOFF PASS with `lock` and `record` judged. The record is `runs/r08-signoff.rst`. Later commits change only documents, records and scripts that the flow does not run.
+The design is signed off. Run r08, one uninterrupted `make signoff` from a fresh clone of commit cdb0db1 with an empty `build/`, gave SIGNOFF PASS (28 checks passed, six not applicable with the reasons in its record) and passed the project's own scripts. `signoff run --release` on the same build, at commit 52a9876 with the run's figures recorded in `runs/signoff.csv`, gave SIGNOFF PASS with `lock` and `record` judged. The record is `runs/r08-signoff.rst`. Later commits leave every stage from synthesis to GDS as it was and change the hand-off views, their check, documents and records.
 
 ## What is closed and what is open
 
@@ -41,7 +41,7 @@ Open:
 - Hold padding at the `gate_` input ports. The port registers on the west edge are clocked after the mean arrival from which the budgets count, so each of their 97 inputs carries about four hold buffers (380 of the 884 in r08). A branch of the clock tree that reaches them at the mean arrival would remove them; it has not been built.
 - The deck runs on a sample of windows. Four draws covered 146 of the 276 windows of r08's layout; the other 130 are covered only by the router's own checker and the wire trace of `lvs`.
 - Detailed route has not been compared between two builds of one commit; every stage before it was byte-identical in two builds (run r07).
-- The hand-off views are built but not yet read back as a top level would use them, and the Liberty models were written with the SDC's driving cells, whose effect on the models was not checked.
+- The hand-off views and their read-back check (`make check-views`) were added after r08 and run on r08's layout apart from its sign-off run: the models gave the block's own worst setup and hold at every interface within 1.62 ps at all three corners (`runs/r08/views_check.txt`). A whole `make signoff` with the check inside it has not yet run, and the views are not yet released.
 - The design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## RTL freeze
@@ -73,7 +73,7 @@ It ends with a line `N passed, N failed`. The scan chains are stitched in the pl
 
 ## Sign-off
 
-`make signoff` builds every stage from the checkout to GDS (synthesis, floorplan, placement with scan, clock tree, global and detailed route, hold ECO, final and GDS), writes the hand-off views, and then runs `scripts/signoff.sh`: the whole `signoff run signoff/yaqui_dds.toml` in both modes, the scan flush through every chain of the final netlist, the four-state reset check and the targets script on the final database. It prints one line a step with its time and the sign-off verdict, and fails unless every step passes and the verdict is PASS or OPEN. On 8 threads the whole of it took 81 minutes in run r08, detailed route 43 minutes and the sign-off run 17 minutes of it. `SIGNOFF_ARGS=--record make signoff` renews `runs/signoff.csv`, which is then committed, and `signoff run signoff/yaqui_dds.toml --release` on the same build judges the recorded figures and the lock as well.
+`make signoff` builds every stage from the checkout to GDS (synthesis, floorplan, placement with scan, clock tree, global and detailed route, hold ECO, final and GDS), writes the hand-off views, and then runs `scripts/signoff.sh`: the whole `signoff run signoff/yaqui_dds.toml` in both modes, the scan flush through every chain of the final netlist, the four-state reset check, the targets script on the final database and the read-back of the views (`make check-views`). It prints one line a step with its time and the sign-off verdict, and fails unless every step passes and the verdict is PASS or OPEN. On 8 threads the whole of it took 81 minutes in run r08, detailed route 43 minutes and the sign-off run 17 minutes of it, before the views gained their early models and check, which took 19 minutes more on r08's layout at 4 threads. `SIGNOFF_ARGS=--record make signoff` renews `runs/signoff.csv`, which is then committed, and `signoff run signoff/yaqui_dds.toml --release` on the same build judges the recorded figures and the lock as well.
 
 ## Layout of the repository
 
