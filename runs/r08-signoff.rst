@@ -106,7 +106,7 @@ The ``gate_`` input ports now take 43% of the hold buffers. Their cause, the por
 Repeatability
 -------------
 
-r08's clock tree gave exactly the figures of the trial of the same scripts made on 4 threads before it (884 buffers, the same classes, setup +7.0 ps and hold +10.0 ps), although the trial ran without the separate global placement stage. Through global route, two builds of one commit were byte-identical in r07. Detailed route is the one stage not yet compared between two builds.
+r08's clock tree gave exactly the figures of the trial of the same scripts made on 4 threads before it (884 buffers, the same classes, setup +7.0 ps and hold +10.0 ps), although the trial ran without the separate global placement stage. Through global route, two builds of one commit were byte-identical in r07. Detailed route was then run a second time on r08's ``global_route.odb``, with the same scripts on 8 threads beside other work: it went through the same 23 passes with the same marker counts and wrote a byte-identical ``routed.odb`` (285,456 um of wire, 666,850 vias) in 38 minutes. Every stage that was built twice at one thread count is therefore repeatable, and only wall times vary.
 
 Release run and DRC draws
 -------------------------

@@ -34,13 +34,12 @@ The design is signed off. Run r08, one uninterrupted `make signoff` from a fresh
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the reference model; the RTL, frozen; the testbench with nine runs, coverage and mutants; the flow from synthesis to GDS with scan, clock tree, routing and a hold ECO as a scripted stage; the whole `signoff` run in both modes; and the project's own scripts on the final layout (scan flush through all eight chains, four-state reset check, targets, power sources). `signoff/pending` is empty.
+Closed: the specification, interface and review table; the reference model; the RTL, frozen; the testbench with nine runs, coverage and mutants; the flow from synthesis to GDS with scan, clock tree, routing and a hold ECO as a scripted stage; the whole `signoff` run in both modes; and the project's own scripts on the final layout (scan flush through all eight chains, four-state reset check, targets, power sources). `signoff/pending` is empty. Builds repeat at a fixed thread count: two builds of one commit gave byte-identical databases through global route (run r07), and detailed route run twice on r08's global route gave a byte-identical routed database.
 
 Open:
 
 - Hold padding at the `gate_` input ports. The port registers on the west edge are clocked after the mean arrival from which the budgets count, so each of their 97 inputs carries about four hold buffers (380 of the 884 in r08). A branch of the clock tree that reaches them at the mean arrival would remove them; it has not been built.
 - The deck runs on a sample of windows. Four draws covered 146 of the 276 windows of r08's layout; the other 130 are covered only by the router's own checker and the wire trace of `lvs`.
-- Detailed route has not been compared between two builds of one commit; every stage before it was byte-identical in two builds (run r07).
 - The hand-off views and their read-back check (`make check-views`) were added after r08 and run on r08's layout apart from its sign-off run: the models gave the block's own worst setup and hold at every interface within 1.62 ps at all three corners (`runs/r08/views_check.txt`). A whole `make signoff` with the check inside it has not yet run, and the views are not yet released.
 - The design is one flat level, so flat timing across a hierarchy does not apply.
 
