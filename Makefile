@@ -129,7 +129,7 @@ $(RESULTS)/final.gds: $(RESULTS)/final.odb
 VIEWS := $(BUILD)/views
 VIEW_WORK := $(BUILD)/views_work
 VIEW_CORNERS := slow typical fast
-VIEW_INPUTS := $(RESULTS)/final.odb $(RESULTS)/final.spef $(FLOW_COMMON) flow/views.tcl
+VIEW_INPUTS := $(RESULTS)/final.odb $(RESULTS)/final.spef $(FLOW_COMMON) flow/corner_design.tcl flow/views.tcl
 .PHONY: views signoff check-views
 views: $(VIEWS)/yaqui_dds.gds $(VIEWS)/yaqui_dds.lef $(VIEWS)/yaqui_dds.v $(VIEWS)/yaqui_dds.spef \
   $(VIEWS)/yaqui_dds_func.sdc $(VIEWS)/yaqui_dds_shift.sdc \

@@ -2,6 +2,7 @@
 # corners loaded the fast model gets the slow corner's delays.
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/corner_design.tcl
 
 set corner $::env(VIEW_CORNER)
 set step $::env(VIEW_STEP)
@@ -13,16 +14,7 @@ file mkdir $views $work
 set_thread_count $::env(NUM_CORES)
 suppress_message STA 1212
 
-foreach lib [liberty_files $corner] {
-  read_liberty $lib
-}
-read_liberty $macro_liberty
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-read_lef $macro_lef
-read_db $results/final.odb
+read_corner_design $corner $results/final.odb
 # parasitics ahead of the constraints, so that the budgets count from the mean clock arrival
 # on the extracted wires, as in sign-off
 read_spef $results/final.spef

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/corner_design.tcl
 
 set role $::env(CHECK_ROLE)
 set out $::env(BUILD_DIR)
@@ -199,19 +200,10 @@ if {$role eq "abstract"} {
 }
 
 set corner $::env(CHECK_CORNER)
-foreach lib [liberty_files $corner] {
-  read_liberty $lib
-}
 
 # the block's own flat timing in func at the corner
 if {$role eq "flat"} {
-  read_liberty $macro_liberty
-  read_lef $tech_lef
-  foreach lef $cell_lefs {
-    read_lef $lef
-  }
-  read_lef $macro_lef
-  read_db $results/final.odb
+  read_corner_design $corner $results/final.odb
   read_spef $results/final.spef
   set ::clock_tree_built 1
   read_sdc flow/constraints/func.sdc
@@ -226,6 +218,9 @@ if {$role eq "flat"} {
 # the model as a black box under a top of one instance
 set model [expr {[info exists ::env(CHECK_MODEL)] ? $::env(CHECK_MODEL) : "$views/yaqui_dds_$corner.lib"}]
 set early_model [regsub {\.lib$} $model _early.lib]
+foreach lib [liberty_files $corner] {
+  read_liberty $lib
+}
 read_liberty -max $model
 read_liberty -min $early_model
 read_lef $tech_lef

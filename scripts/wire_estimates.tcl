@@ -7,21 +7,13 @@
 #          openroad -exit -no_init -no_splash scripts/wire_estimates.tcl
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/corner_design.tcl
 source flow/settings_route.tcl
 
 set corner $::env(WIRE_CORNER)
 set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 suppress_message STA 1212
-foreach lib [liberty_files $corner] {
-  read_liberty $lib
-}
-read_liberty $macro_liberty
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-read_lef $macro_lef
-read_db $::env(WIRE_DB)
+read_corner_design $corner $::env(WIRE_DB)
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 source $platform_dir/setRC.tcl
