@@ -34,7 +34,7 @@ The design is signed off. Run r08, one uninterrupted `make signoff` from a fresh
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the reference model; the RTL, frozen; the testbench with nine runs, coverage and mutants; the flow from synthesis to GDS with scan, clock tree, routing and a hold ECO as a scripted stage; the whole `signoff` run in both modes; and the project's own scripts on the final layout (scan flush through all eight chains, four-state reset check, targets, power sources). `signoff/pending` is empty. Builds repeat at a fixed thread count: two builds of one commit gave byte-identical databases through global route (run r07), and detailed route run twice on r08's global route gave a byte-identical routed database.
+Closed: the specification, interface and review table; the reference model; the RTL, frozen; the testbench with nine runs, coverage and mutants; the flow from synthesis to GDS with scan, clock tree, routing and a hold ECO as a scripted stage; the whole `signoff` run in both modes; the project's own scripts on the final layout (scan flush through all eight chains, four-state reset check, targets); and the power-source check on the floorplan's grid. `signoff/pending` is empty. Builds repeat at a fixed thread count: two builds of one commit gave byte-identical databases through global route (run r07), and detailed route run twice on r08's global route gave a byte-identical routed database.
 
 Open:
 
