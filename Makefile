@@ -88,7 +88,7 @@ ci:
 	scripts/ci.sh
 
 # clock tree, routing and the final layout
-INPUTS_cts := $(OPENROAD_COMMON) flow/settings_cts.tcl flow/cts.tcl flow/reports.tcl flow/stage_reports.tcl
+INPUTS_cts := $(OPENROAD_COMMON) flow/settings_cts.tcl flow/cts.tcl flow/late_leaves.tcl flow/reports.tcl flow/stage_reports.tcl
 ROUTE_COMMON := $(OPENROAD_COMMON) flow/settings_cts.tcl flow/settings_route.tcl flow/reports.tcl flow/stage_reports.tcl
 INPUTS_groute := $(ROUTE_COMMON) flow/groute.tcl
 INPUTS_route := $(ROUTE_COMMON) flow/route.tcl

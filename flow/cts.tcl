@@ -120,6 +120,12 @@ foreach buffer $buffers_at_srams {
   puts [format "sram clock: %s %s, %.1f ps from the mean" [$buffer getName] $best [expr {$best_offset * 1e12}]]
 }
 
+# late leaves get a branch buffer of their own; the budgets are read again after
+source flow/late_leaves.tcl
+advance_late_leaves $leaves $late_leaf_threshold $late_leaf_slack_margin $clock_buffers \
+  $out/reports/cts_late_leaves.txt
+read_sdc flow/constraints/func.sdc
+
 write_clock_reports cts_tree
 write_corner_slack $out/reports/cts_tree_corners.txt
 report_to $out/reports/cts_tree_worst_paths.txt report_checks -path_delay max -scenes slow \

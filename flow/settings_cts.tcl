@@ -10,3 +10,7 @@ set clock_cluster_size 20
 set clock_cluster_diameter 40
 set setup_margin 10
 set hold_margin 10
+# leaves later than this after the mean register arrival at slow get their own branch buffer,
+# where their registers have this much setup slack beyond the offset (ps)
+set late_leaf_threshold 15
+set late_leaf_slack_margin 50
