@@ -96,3 +96,13 @@ Every run of the flow that decided something, in order. Slacks are at the slow c
      - 0 judged (146 of 276 windows in four draws)
      - 12,732
      - ``r08-signoff.rst``
+   * - r09
+     - 464bd4c
+     - whole sign-off with the views and their check, PASS; ``--release`` PASS
+     - +27.1
+     - 0
+     - +4.5
+     - 0
+     - 0 judged (56 of 276 windows)
+     - 12,732
+     - ``r09-views-in-run.rst``
