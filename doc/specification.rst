@@ -155,7 +155,7 @@ The entry totals 112 bits. Lane port ``k`` reads and writes only entries ``k``, 
 
 Each entry has two clock gates: one for the dynamic fields (phase, position, active), enabled in the entry's write-back cycle, and one for the static fields, enabled when the command unit writes the entry. The file has 1,792 flops behind 32 gates.
 
-In the signed-off layout (run r08, commit cdb0db1) the context file is placed in 7,567 cells with 1,166.0 um2 of cell area. Its read ports, from the context flops through the 4:1 read muxes to the lane's L0 registers, have a worst setup slack of +543.2 ps at SS with extracted parasitics (lane 1; lanes 0, 2 and 3 have +600.9, +600.5 and +603.0 ps), measured by ``scripts/targets.sh`` on the final database.
+In the layout of release 1.0 (run r10, commit 3943388) the context file is placed in 7,567 cells with 1,166.0 um2 of cell area. Its read ports, from the context flops through the 4:1 read muxes to the lane's L0 registers, have a worst setup slack of +543.2 ps at SS with extracted parasitics (lane 1; lanes 0, 2 and 3 have +604.4, +600.6 and +605.6 ps), measured by ``scripts/targets.sh`` on the final database.
 
 Lane pipeline
 ~~~~~~~~~~~~~

@@ -106,3 +106,13 @@ Every run of the flow that decided something, in order. Slacks are at the slow c
      - 0 judged (56 of 276 windows)
      - 12,732
      - ``r09-views-in-run.rst``
+   * - r10
+     - 3943388
+     - whole sign-off with the views and their check, PASS; ``--release`` PASS at a7d06b5 (release 1.0)
+     - +27.2
+     - 0
+     - +2.6
+     - 0
+     - 0 judged (147 of 276 windows in four draws)
+     - 12,728
+     - ``r10-release.rst``

@@ -2,45 +2,44 @@
 
 Yaqui-DDS is one drive channel of a silicon spin-qubit controller: a 16-tone electron-spin-resonance drive synthesizer that sums its tones into one complex 16-bit sample a cycle for an external I/Q upconverter. Four lanes each produce one tone sample a cycle (phase update with a Stark-shift correction from a gate-voltage sample, sine and cosine, a chirped envelope from the lane's own SRAM), and two half-band interpolators with CSD coefficients raise the frame rate to the DAC rate. It is built as one flat hard macro on ASAP7 at 941 ps (1.0625 GHz), with four `fakeram_256x64` SRAMs.
 
-![placement of run r08 by unit, under the M8 and M9 straps](runs/r08/layout.png)
+![placement of run r10 by unit, under the M8 and M9 straps](runs/r10/layout.png)
 
-The picture is the final placement of run r08, drawn from its DEF by `scripts/layout_png.py`: cells coloured by unit under the see-through M8 and M9 straps of the grid. The four SRAMs (dark grey) stand in two columns beside the west and east edges, two in each, with the gate input unit (cyan) in the strip west of them and the second half-band filter (dark teal) in the strip east of them. Lane 0 (red) and lane 1 (orange) fill the west half beside their SRAMs, lanes 2 (green) and 3 (blue) the north-east and south, the context file (violet) the middle, with the command unit (yellow) under the north pins, the summing tree (pink) and the first half-band filter (olive) toward the east.
+The picture is the final placement of run r10, release 1.0, drawn from its DEF by `scripts/layout_png.py`: cells coloured by unit under the see-through M8 and M9 straps of the grid. The four SRAMs (dark grey) stand in two columns beside the west and east edges, two in each, with the gate input unit (cyan) in the strip west of them and the second half-band filter (dark teal) in the strip east of them. Lane 0 (red) and lane 1 (orange) fill the west half beside their SRAMs, lanes 2 (green) and 3 (blue) the north-east and south, the context file (violet) the middle, with the command unit (yellow) under the north pins, the summing tree (pink) and the first half-band filter (olive) toward the east.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| tone samples per cycle | at least 4.0 | 4.0 | r08, cdb0db1 |
-| gate sample to first DAC sample | at most 32 cycles | 28 cycles | r08, cdb0db1 |
-| bit-exact against the model | every output, every cycle | 9 of 9 runs pass on the RTL; the synthesized and final netlists pass from three random starts and from all ones (gatesim) | r08, cdb0db1 |
-| line and branch coverage | 90% each | 100% of 435 lines, 100% of 198 branches | r08, cdb0db1 |
-| mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (the other two proved equivalent), 20 of 20 | r08, cdb0db1 |
-| cells | at most 107,000 planned (1.5 times at synthesis) | 72,305 at synthesis, 74,653 final (9,822 um2) | r08, cdb0db1 |
-| setup and hold, SS, TT and FF, both modes, 5% OCV | no negative slack | setup +27.1 ps (SS, an output path; +29.6 ps between registers), hold +4.5 ps (FF) | r08, cdb0db1 |
-| clock-pin slew at TT | at most 60 ps | 37.0 ps | r08, cdb0db1 |
-| port-register skew against the mean arrival | at most 47.05 ps in `func` | 20.9 ps (SS), 17.5 ps (FF), 286 port registers | r08, cdb0db1 |
-| slew, capacitance | Liberty's limits | slew 263.2 ps (SS) against 320 ps, capacitance 9.8 fF (FF) against 23.0 fF; no signal net over 32 loads | r08, cdb0db1 |
-| utilization | 52% | 52.46% with the SRAMs (50.3% at floorplan) | `scripts/targets.sh` on r08, cdb0db1 |
-| outline | 2:1, long north and south edges | core 220.32 by 110.16 um, die 228.96 by 114.48 um (26,211 um2) | r08, cdb0db1 |
-| SLVT share | at most 32% of cells | 13.54% of final cells | `scripts/targets.sh` on r08, cdb0db1 |
-| context file, placed area | reported | 1,166.0 um2 in 7,567 cells | `scripts/targets.sh` on r08, cdb0db1 |
-| context file, worst read-port slack | reported | +543.2 ps at SS, extracted (lane 1; lanes 0, 2, 3: +600.9, +600.5, +603.0 ps) | `scripts/targets.sh` on r08, cdb0db1 |
-| power | reported | 55.8 mW at TT on the sustained workload (an estimate, since the SRAM model is typical only) | r08, cdb0db1 |
-| static IR drop per rail | 2.5% | 1.87% VDD, 1.27% VSS (an estimate, as power) | r08, cdb0db1 |
-| routing | M1 to M7 for signals, M8 and M9 for power | no net above M7, 0 router markers, no open or short | r08, cdb0db1 |
-| DRC and LVS | no class beyond a stock block's | DRC: no judged marker in four draws of 56 windows (146 of the 276 windows), only markers of rules that stock blocks break too; LVS passed (metal traced to cell pins, no device deck for the kit) | r08, cdb0db1 |
+| tone samples per cycle | at least 4.0 | 4.0 | r10, 3943388 |
+| gate sample to first DAC sample | at most 32 cycles | 28 cycles | r10, 3943388 |
+| bit-exact against the model | every output, every cycle | 9 of 9 runs pass on the RTL; the synthesized and final netlists pass from three random starts and from all ones (gatesim) | r10, 3943388 |
+| line and branch coverage | 90% each | 100% of 435 lines, 100% of 198 branches | r10, 3943388 |
+| mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (the other two proved equivalent), 20 of 20 | r10, 3943388 |
+| cells | at most 107,000 planned (1.5 times at synthesis) | 72,305 at synthesis, 74,585 final (9,818 um2) | r10, 3943388 |
+| setup and hold, SS, TT and FF, both modes, 5% OCV | no negative slack | setup +27.2 ps (SS, between registers in lane 1; +29.0 ps on the worst output path), hold +2.6 ps (FF) | r10, 3943388 |
+| clock-pin slew at TT | at most 60 ps | 37.3 ps | r10, 3943388 |
+| port-register skew against the mean arrival | at most 47.05 ps in `func` | 22.4 ps (SS), 17.8 ps (FF), 286 port registers | r10, 3943388 |
+| slew, capacitance | Liberty's limits | slew 264.6 ps (SS) against 320 ps, capacitance 9.6 fF (FF) against 23.0 fF; no signal net over 32 loads | r10, 3943388 |
+| utilization | 52% | 52.44% with the SRAMs (50.3% at floorplan) | `scripts/targets.sh` on r10, 3943388 |
+| outline | 2:1, long north and south edges | core 220.32 by 110.16 um, die 228.96 by 114.48 um (26,211 um2) | r10, 3943388 |
+| SLVT share | at most 32% of cells | 13.54% of final cells | `scripts/targets.sh` on r10, 3943388 |
+| context file, placed area | reported | 1,166.0 um2 in 7,567 cells | `scripts/targets.sh` on r10, 3943388 |
+| context file, worst read-port slack | reported | +543.2 ps at SS, extracted (lane 1; lanes 0, 2, 3: +604.4, +600.6, +605.6 ps) | `scripts/targets.sh` on r10, 3943388 |
+| power | reported | 55.8 mW at TT on the sustained workload (an estimate, since the SRAM model is typical only) | r10, 3943388 |
+| static IR drop per rail | 2.5% | 1.87% VDD, 1.27% VSS (an estimate, as power) | r10, 3943388 |
+| routing | M1 to M7 for signals, M8 and M9 for power | no net above M7, 0 router markers, no open or short | r10, 3943388 |
+| DRC and LVS | no class beyond a stock block's | DRC: no judged marker in four draws of 56 windows (147 of the 276 windows), only markers of rules that stock blocks break too; LVS passed (metal traced to cell pins, no device deck for the kit) | r10, 3943388 |
 
-The design is signed off. Run r08, one uninterrupted `make signoff` from a fresh clone of commit cdb0db1 with an empty `build/`, gave SIGNOFF PASS (28 checks passed, six not applicable with the reasons in its record) and passed the project's own scripts. `signoff run --release` on the same build, at commit 52a9876 with the run's figures recorded in `runs/signoff.csv`, gave SIGNOFF PASS with `lock` and `record` judged. The record is `runs/r08-signoff.rst`. Later commits leave every stage from synthesis to GDS as it was and change the hand-off views, their check, documents and records.
+This is release 1.0, commit a7d06b5. The design is signed off. Run r10, one uninterrupted `make signoff` from a fresh clone of commit 3943388 with an empty `build/`, gave SIGNOFF PASS (28 checks passed, six not applicable with the reasons in its record) and passed the project's own scripts, the read-back of the hand-off views among them. Commit a7d06b5 adds the run's figures in `runs/signoff.csv`, and `signoff run --release` on the same build at that commit gave SIGNOFF PASS with `lock` and `record` judged. The record is `runs/r10-release.rst`. The release's design rebuilds from its own checkout with `make signoff`, and later commits on main change documents and records only.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the reference model; the RTL, frozen; the testbench with nine runs, coverage and mutants; the flow from synthesis to GDS with scan, clock tree, routing and a hold ECO as a scripted stage; the whole `signoff` run in both modes; the project's own scripts on the final layout (scan flush through all eight chains, four-state reset check, targets); and the power-source check on the floorplan's grid. `signoff/pending` is empty. Builds repeat at a fixed thread count: two builds of one commit gave byte-identical databases through global route (run r07), and detailed route run twice on r08's global route gave a byte-identical routed database.
+Closed: the specification, interface and review table; the reference model; the RTL, frozen; the testbench with nine runs, coverage and mutants; the flow from synthesis to GDS with scan, clock tree, routing and a hold ECO as a scripted stage; the whole `signoff` run in both modes; the project's own scripts on the final layout (scan flush through all eight chains, four-state reset check, targets, views read-back); the hand-off views; and the power-source check on the floorplan's grid. `signoff/pending` is empty. Builds repeat at a fixed thread count. Run r09 rebuilt r08's flow from a later commit (464bd4c, the same scripts up to GDS) on a later day and gave byte-identical routed and final databases and netlist, and a GDS that differed only in its date fields (`runs/r09-views-in-run.rst`).
 
 Open:
 
-- Hold padding at the `gate_` input ports. The port registers on the west edge are clocked after the mean arrival from which the budgets count, so each of their 97 inputs carries about four hold buffers (380 of the 884 in r08). A branch of the clock tree that reaches them at the mean arrival would remove them; it has not been built.
-- The deck runs on a sample of windows. Four draws covered 146 of the 276 windows of r08's layout; the other 130 are covered only by the router's own checker and the wire trace of `lvs`.
-- The hand-off views and their read-back check (`make check-views`) were added after r08 and run on r08's layout apart from its sign-off run: the models gave the block's own worst setup and hold at every interface within 1.62 ps at all three corners (`runs/r08/views_check.txt`). A whole `make signoff` with the check inside it has not yet run, and the views are not yet released.
+- Hold padding at the `gate_` input ports. The clock tree now gives the late west-edge leaves a branch buffer of their own (`flow/late_leaves.tcl`), which cut the buffers at these 97 inputs from 380 to 285 and all hold buffers from 884 to 795. The rest comes from the budget method, since the 5% derates on either side of the insertion and the uncertainty stand against a pin-to-register path of one buffer and one gate. One leaf, with `sample_q[0]` to `sample_q[5]`, stayed under the step's 15 ps threshold when it ran, and sets the port-register skew (22.4 ps at SS against 20.9 ps in r08).
+- The deck runs on a sample of windows. Four draws covered 147 of the 276 windows of r10's layout (`runs/r10/drc_windows.txt`); the other 129 are covered only by the router's own checker and the wire trace of `lvs`.
 - The design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## RTL freeze
@@ -72,7 +71,7 @@ It ends with a line `N passed, N failed`. The scan chains are stitched in the pl
 
 ## Sign-off
 
-`make signoff` builds every stage from the checkout to GDS (synthesis, floorplan, placement with scan, clock tree, global and detailed route, hold ECO, final and GDS), writes the hand-off views, and then runs `scripts/signoff.sh`: the whole `signoff run signoff/yaqui_dds.toml` in both modes, the scan flush through every chain of the final netlist, the four-state reset check, the targets script on the final database and the read-back of the views (`make check-views`). It prints one line a step with its time and the sign-off verdict, and fails unless every step passes and the verdict is PASS or OPEN. On 8 threads the whole of it took 81 minutes in run r08, detailed route 43 minutes and the sign-off run 17 minutes of it, before the views gained their early models and check, which took 19 minutes more on r08's layout at 4 threads. `SIGNOFF_ARGS=--record make signoff` renews `runs/signoff.csv`, which is then committed, and `signoff run signoff/yaqui_dds.toml --release` on the same build judges the recorded figures and the lock as well.
+`make signoff` builds every stage from the checkout to GDS (synthesis, floorplan, placement with scan, clock tree, global and detailed route, hold ECO, final and GDS), writes the hand-off views, and then runs `scripts/signoff.sh`: the whole `signoff run signoff/yaqui_dds.toml` in both modes, the scan flush through every chain of the final netlist, the four-state reset check, the targets script on the final database and the read-back of the views (`make check-views`). It prints one line a step with its time and the sign-off verdict, and fails unless every step passes and the verdict is PASS or OPEN. On 8 threads the whole of it took 88 minutes in run r09: detailed route 39 minutes, the views 15.5 and `scripts/signoff.sh` 13.5, of which the sign-off run took 10. `SIGNOFF_ARGS=--record make signoff` renews `runs/signoff.csv`, which is then committed, and `signoff run signoff/yaqui_dds.toml --release` on the same build judges the recorded figures and the lock as well.
 
 ## Layout of the repository
 
