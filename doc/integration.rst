@@ -53,6 +53,8 @@ Every port budget counts from the mean clock arrival at the block's registers. T
      - 50% of the period in ``func``, 40% in ``shift`` (10 ns)
      - ``BUFx4_ASAP7_75t_L``, 5 fF
 
+The block's hold slack at FF is small. In run r10 the worst path was +2.6 ps (from ``scan_in[1]`` in ``func``), the worst between registers +5.9 ps, both after the 8 ps hold uncertainty. The block leaves no further margin for a top level that times it flat with its own extraction, where hold inside a block can read a few picoseconds worse than in the block alone, so such a top level should check the block's internal hold paths at FF rather than rely on this figure.
+
 ``rst_n`` is asynchronous. It may fall at any time and must stay low for at least 8 rising edges of ``clk``; the block releases it internally on a clock edge. ``scan_en`` and ``test_mode`` must be held at 0 in mission mode.
 
 The context file, the largest register group, holds 7,567 cells and 1,166.0 um2 of cell area in run r10, and its worst read-port slack is +543.2 ps at SS (extracted, lane 1), so the file does not limit the clock.

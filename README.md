@@ -40,6 +40,7 @@ Open:
 
 - Hold padding at the `gate_` input ports. The clock tree now gives the late west-edge leaves a branch buffer of their own (`flow/late_leaves.tcl`), which cut the buffers at these 97 inputs from 380 to 285 and all hold buffers from 884 to 795. The rest comes from the budget method, since the 5% derates on either side of the insertion and the uncertainty stand against a pin-to-register path of one buffer and one gate. One leaf, with `sample_q[0]` to `sample_q[5]`, stayed under the step's 15 ps threshold when it ran, and sets the port-register skew (22.4 ps at SS against 20.9 ps in r08).
 - The deck runs on a sample of windows. Four draws covered 147 of the 276 windows of r10's layout (`runs/r10/drc_windows.txt`); the other 129 are covered only by the router's own checker and the wire trace of `lvs`.
+- Hold margin at FF. The worst hold slack is +2.6 ps (a scan input in `func`) and +5.9 ps between registers, after the 8 ps hold uncertainty. A top level that times the block flat may read internal hold a few picoseconds worse than the block alone; the flow's hold targets (10 ps at the tree, 3 ps at the ECO) leave nothing for that, and the integration notes say so.
 - The design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## RTL freeze
