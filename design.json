@@ -49,7 +49,8 @@
       "+test=reset_mid",
       "+test=reset_random +verilator+rand+reset+2",
       "+test=limits",
-      "+test=sincos_sweep"
+      "+test=sincos_sweep",
+      "+test=held_points"
     ]
   },
   "spec": "doc/specification.rst",

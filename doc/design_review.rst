@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Each row below is a fault that was shown with a failing case, and the fix that the specification now carries. Rows R1 to R8 come from the first review of the plan and rows N1 and N2 from a second one. The last column names the bench run (``+test=NAME``) or flow stage that shows the fix holding.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Each row below is a fault that was shown with a failing case, and the fix that the specification now carries. Rows R1 to R8 come from the first review of the plan and rows N1 and N2 from a second one. Rows P1 to P5 come from the reviews of the power changes of release 1.1 (the held envelope point with gated SRAM clocks and rebroadcast copies, and the filter and gain registers that load only in their own cycle), each reviewed from the requirements, the specification and the change alone. The last column names the bench run (``+test=NAME``) or flow stage that shows the fix holding.
 
 .. list-table::
    :header-rows: 1
@@ -62,3 +62,29 @@ The plan was reviewed against the requirements before design work began, by work
      - serious
      - ``gate_active`` is aligned to ``dac_data`` and covers every output sample that an active sample can reach, filter tail included (cycles ``4m+24`` to ``4m+71`` for frame ``m``). ``gate_frame`` marks the first cycle of the four in which a gate sample is used by all 16 tones of one frame, 25 cycles ahead of that frame's first output sample.
      - ``workload``, ``collisions`` (``gate_active`` compared with the model in every cycle)
+   * - P1
+     - The held-point change as first written enabled a slot's gate from the SRAM read decision at L1, while the slot loads at the end of L2. Read literally, slot 0 would store tone 4's word under tone 0's address (tone 0 hits at L1 in ``4m+1``, tone 4 reads at L1 in ``4m+2`` while tone 0 is at L2), and a restart of tone 0 at that odd point plays another word's point.
+     - moderate
+     - The read decision is registered at the end of L1, and that L2 copy selects the point and enables the slot's gate, so a slot loads only in the L2 cycle after its own tone's SRAM edge.
+     - ``held_points`` (restarts at odd points in the same and in other words, on tones of every lane and slot)
+   * - P2
+     - The specification said that every gate enable is ORed with reset and that the macro drives unknown data after a cycle with chip enable low. The SRAM gates break the first, and with the clock gated the second holds only in ``shift``. Its clock gating table listed none of the new gates.
+     - minor
+     - The specification names the SRAM gates as the only ones without the reset term (the macro holds nothing that reset clears, and chip enable is low from the first clearing edge), lists every gate with its enable, and says that the read data holds the last word while the clock is stopped.
+     - four-state reset simulation ``tests/xcheck/run.sh``; ``reset_mid``, ``reset_random``, ``held_points`` (reset in every cycle of a frame)
+   * - P3
+     - The saving of the held point depends on how many samples read the SRAM, which the change did not give. At one read in every sample the SRAM clocks save nothing.
+     - minor
+     - The SRAM clock edges were counted on the RTL in ``workload``: 3,092 to 3,124 of 6,256 cycles for the four SRAMs (49.7%), against every cycle before. The saving is taken from the sign-off power check.
+     - the ``power`` check of the release run
+   * - P4
+     - An enable of a gated filter or gain register stuck open, or without its reset term, changes no output, since each register then loads the same value again. A gate that is wired wrong and saves nothing passes every functional run.
+     - moderate
+     - Such a mutant is a power-saving enable whose extra loads nothing uses, which the mutant check's proof replaces as equivalent. The saving itself is held by the power figure.
+     - ``mutants`` check; the ``power`` check of the release run
+   * - P5
+     - The change did not say in which cycle the rounding sign of the gain products is formed. Formed at the ``x1`` load in ``4m+15`` with that cycle's gain, a ``GAIN`` command in ``4m+14`` that changes the gain's sign gives ``x1`` off by one.
+     - minor
+     - The sign (``frame_total[15]`` XOR the gain's sign) is formed in ``4m+14`` and added into the low partial product, which loads behind the slot-2 gate with the other products, as before the change.
+     - ``collisions`` (gain writes of either sign in the cycles around ``4m+14``), ``limits`` (gain rounding ties)
+

@@ -54,7 +54,7 @@ The synchronizer output is the port reset. ``cmd_ready``, ``dac_valid``, ``gate_
 
 In ``shift`` mode ``test_mode`` selects ``rst_n`` itself as the reset of every region, so the tester controls reset, and the reset pipeline and region registers are bypassed.
 
-Every clock-gate enable is ORed with its region's reset, so every register behind a gate sees an edge while reset is asserted.
+Every clock-gate enable that has registers behind it is ORed with its region's reset, so every register behind a gate sees an edge while reset is asserted. The gates of the envelope SRAMs are the exception: the macro holds nothing that reset clears, and its chip enable is low from the first clearing edge on, because the lane's L0 register and the command unit are reset.
 
 Reset values. Every register resets to zero except the gain registers, which reset to 1.0 (``0x4000``). The tone context is therefore cleared by reset (every tone idle, with frequency, amplitude and Stark coefficients zero). The envelope SRAMs are not reset and must be loaded after power-up.
 
@@ -170,9 +170,9 @@ A tone's sample is read at L0 in cycle ``n`` and leaves the lane in the output r
    * - L0
      - 4:1 context read into the lane input register
    * - L1
-     - SRAM read of word ``position >> 1`` (chip enable only for an active tone), gate-channel select from the lane's rebroadcast register, ``q = (v * v + 1024) >> 11``
+     - SRAM read of word ``position >> 1`` for an active tone whose point is not held (see Envelope SRAMs), gate-channel select from the lane's rebroadcast register, ``q = (v * v + 1024) >> 11``
    * - L2
-     - SRAM word out, half selected by ``position[0]`` and replaced by zero for an inactive tone; envelope offset added to phase plus frequency (pre-added at L1); ``c1 * v`` and ``c2 * q``
+     - SRAM word out, half selected by ``position[0]``, or the held point, and zero for an inactive tone; held point of the slot updated; envelope offset added to phase plus frequency (pre-added at L1); ``c1 * v`` and ``c2 * q``
    * - L3
      - new phase from three operands (one carry-save layer and one adder), position advance and end test, write-back; ``amplitude * E``
    * - L4
@@ -211,7 +211,33 @@ in Q1.11, with magnitude at most 2047. The sample is zero if the tone was inacti
 Envelope SRAMs
 ~~~~~~~~~~~~~~
 
-Each lane has one ``fakeram_256x64`` behind ``yd_env_ram``. Point ``i`` lies in word ``i >> 1``, in bits 31 to 0 for even ``i`` and 63 to 32 for odd ``i``. A point holds the amplitude ``E`` (unsigned Q0.16) in its upper 16 bits and the frequency offset ``F`` (signed) in its lower 16. All four SRAMs hold the same table, so each lane reads its own copy. Because the macro has no write mask, a point write reads the word and writes it back one cycle later with the addressed half replaced (interface description, envelope point write). The macro drives unknown data after a cycle with ``ce_in`` low, which is why an inactive tone's word is replaced by zero at L2.
+Each lane has one ``fakeram_256x64`` behind ``yd_env_ram``. Point ``i`` lies in word ``i >> 1``, in bits 31 to 0 for even ``i`` and 63 to 32 for odd ``i``. A point holds the amplitude ``E`` (unsigned Q0.16) in its upper 16 bits and the frequency offset ``F`` (signed) in its lower 16. All four SRAMs hold the same table, so each lane reads its own copy. Because the macro has no write mask, a point write reads the word and writes it back one cycle later with the addressed half replaced (interface description, envelope point write).
+
+A tone plays the two points of a word in consecutive frames, so a word is read once for both. Each lane keeps, for each of its four slots, the odd point of the word that the slot's tone read last, with the word's address and a valid bit. The tone at L1 is in slot ``(slot - 1) mod 4`` and the tone at L2 in slot ``(slot - 2) mod 4``, where ``slot`` is the slot counter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tone at L1
+     - SRAM read
+     - Point at L2
+     - Slot at the end of L2
+   * - inactive
+     - no
+     - zero
+     - valid cleared
+   * - active, ``position`` odd, slot valid and its word address equal to ``position >> 1``
+     - no
+     - the held point
+     - unchanged
+   * - any other active tone
+     - word ``position >> 1``
+     - the half selected by ``position[0]``
+     - odd point, word address and valid loaded
+
+The held point always equals the SRAM. A point write waits until every tone's stored active bit is 0, and each tone's next read after its active bit clears is an inactive one, which clears the slot before any pulse can start again. A restart that lands on the odd point of the word just read, with the tone active throughout, finds the word unchanged because no point write can run meanwhile. Reset clears every slot.
+
+The macro draws its read energy on every clock edge whatever its chip enable does, so each SRAM has its own clock gate, enabled by the chip enable (an active tone's read, or either cycle of a point write). With the gate shut the macro sees no edge and its read data keeps the last word read. The lane uses the read data only in the cycle after a read, and replaces the point of an inactive tone by zero at L2, because the read data then belongs to another access. In ``shift`` mode ``scan_en`` opens the gate, and the macro drives unknown data after an edge with chip enable low, as its model does.
 
 Summation and gain
 ~~~~~~~~~~~~~~~~~~
@@ -338,9 +364,29 @@ Clock gating
    * - context static fields, one an entry
      - frequency, end, amplitude, Stark coefficients, channel
      - command write to the entry
-   * - filter and gain stages
-     - registers that change once a frame or every other cycle
-     - the stage's load cycle
+   * - held point, one a lane slot
+     - odd point, word address, valid
+     - the slot's tone at L2 after an SRAM read, or inactive with valid set
+   * - envelope SRAM, one a lane
+     - the macro (not ORed with reset)
+     - chip enable
+   * - rebroadcast copy, one a lane
+     - the lane's copy of the gate sample
+     - ``gate_valid`` registered (input register's valid bit)
+   * - gain total, gain products
+     - complete frame sum, the three gain partial products
+     - slot 1 (end of ``4m+13``), slot 2 (end of ``4m+14``)
+   * - first filter stages
+     - delay line, pre-adds, products, rounding
+     - slot 3, slot 0, slot 1, slot 2
+   * - second filter stages
+     - delay line and products, pre-adds and rounding
+     - odd cycles, even cycles
+   * - filter output and gained sample
+     - first filter output, ``x1``
+     - odd cycles, slot 3
+
+The summation unit holds the complete frame sum in its own register for the gain products, so the multipliers switch once a frame and not with each partial sum of the slot accumulator. Every register of the filters loads once in its stage's cycle and holds the value for the rest of the frame or cycle pair.
 
 Scan
 ----

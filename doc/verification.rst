@@ -1,7 +1,7 @@
 Verification
 ============
 
-The block is verified against a bit-exact reference model (``model/yd_model.py``), written from the specification and the interface description. The model is a cycle simulation of the block's registers and predicts ``cmd_ready``, ``dac_valid``, ``dac_data``, ``gate_active`` and ``gate_frame`` in every cycle, including the cycles around reset. ``tests/gen_cases.py`` drives the model with each run's stimulus and writes the inputs and expected outputs of every cycle into ``tests/cases/NAME.hex``. The testbench (``tb/yaqui_dds_tb.sv``) replays the inputs at the falling edge and compares every output at the rising edge, in every cycle in which the model knows the value. The benches use the project's model of the SRAM macro (``tb/fakeram_256x64.sv``), which replaces the word on a write and gives unknown read data after a cycle with ``ce_in`` low.
+The block is verified against a bit-exact reference model (``model/yd_model.py``), written from the specification and the interface description. The model is a cycle simulation of the block's registers and predicts ``cmd_ready``, ``dac_valid``, ``dac_data``, ``gate_active`` and ``gate_frame`` in every cycle, including the cycles around reset. ``tests/gen_cases.py`` drives the model with each run's stimulus and writes the inputs and expected outputs of every cycle into ``tests/cases/NAME.hex``. The testbench (``tb/yaqui_dds_tb.sv``) replays the inputs at the falling edge and compares every output at the rising edge, in every cycle in which the model knows the value. The benches use the project's model of the SRAM macro (``tb/fakeram_256x64.sv``), which replaces the word on a write and gives unknown read data after a clock edge with ``ce_in`` low. Since the SRAM clocks are gated by the chip enable, that happens only in ``shift`` mode, and in ``func`` the read data holds the last word read.
 
 Bench runs
 ----------
@@ -39,13 +39,18 @@ Bench runs
    * - ``sincos_sweep``
      - every lane passes all 16,384 phases with varied amplitudes
      -
+   * - ``held_points``
+     - held envelope points: odd points of the word that a tone read last, on every tone, with every envelope point distinct: an odd point rewritten after a pulse ended or stopped at the even point of its word and then started at, odd starts from a fresh tone and after a pulse in the same or another word, restarts to odd points of the same and other words in mid-pulse and in the end-point write-back, pulses across the wrap from 511 to 0 from even and odd points, resets in each cycle of a frame followed by starts at odd points of the words read last, first samples and one-point pulses at odd points, stop and start at one odd point
+     - P1, P2
 
-At commit 3276563 the bench passes all nine runs in 0.33 s of simulation, with 100% of lines and 100% of branches covered and no exclusion. The figures are 4.0 tone samples per cycle and 28 cycles of latency.
+At commit 3276563 the bench passed all nine runs of release 1.0 in 0.33 s of simulation, with 100% of lines and 100% of branches covered and no exclusion. The figures are 4.0 tone samples per cycle and 28 cycles of latency. The held envelope point of release 1.1 added the tenth run, ``held_points``, and with it the ten runs take 0.31 s of simulation, 29 s for the ``bench`` check with its build, with 100% of lines and branches still covered.
+
+The held point was also checked against a copy of the reference model with the held point added, which is not committed. With five faults put into that copy one at a time (the valid bit never cleared by an idle read, cleared one idle read late, the word address not compared, the even half kept instead of the odd one, the held point used at even positions too), ``held_points`` caught every one, and the nine earlier runs caught none of the first two. Two faults cannot be seen at the ports: a reset that leaves the held registers as they were, because every slot has an idle read in cycles 0 to 3 after reset, and slots swapped consistently between tones, because every slot is cleared by an idle read before any point write. Neither do the runs see the clock gating itself, which only the power figure shows.
 
 Mutants
 -------
 
-``signoff`` draws 30 mutants over all modules and 20 in control logic. The runs catch 28 of the 30 and all 20 (commit 3276563). Three other draws (``--seed 2`` and ``--seed 3``, and the draw before the sweep run) left no survivor that an input can expose. The two survivors of the default draw change no output, for the reasons below, and the tool's proof did not finish within its minute:
+``signoff`` draws 30 mutants over all modules and 20 in control logic. The runs catch 28 of the 30 and all 20 (commit 3276563). On the RTL of release 1.1 the default draw is the same over all modules, and in control logic it catches 19 of 20; the survivor is listed below with the two of release 1.0. Three other draws (``--seed 2`` and ``--seed 3``, and the draw before the sweep run) left no survivor that an input can expose. The survivors of the default draw change no output, for the reasons below, and the tool's proof did not finish within its minute:
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +59,8 @@ Mutants
      - Why no input exposes it
    * - lane 1, ``l6_sin`` loses its reset
      - ``l6_sin`` is used only in products with ``l6_amp_env``, which resets on the same edge, so the products are zero either way. From the next edge ``l6_sin`` loads from the cleared L5 registers in both designs.
+   * - lane 1, held point of slot 3, the term ``!l1_active && valid`` of the gate enable stuck at 1
+     - The slot then loads whenever its tone is at L2. After a held point is used the slot loads valid = 0, so the tone's next read at an odd point of that word goes to the SRAM instead of the slot. The word cannot change while the tone stays active, so the point is the same. Only the SRAM's clock edges differ.
    * - lane 3, ``cos_terms``, bit 4 of row 1 stuck at 0 before the first sum
      - Row 1 is always the sine table value, because the negated step is odd. The stuck bit moves the compressor total by 16, but over all 864 table addresses at which that bit is set, the low 20 bits of the total lie at least 225 away from a rounding boundary, so the rounded cosine never changes.
 

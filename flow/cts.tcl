@@ -8,14 +8,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set_wire_rc -clock -layer $clock_wire_layer
 
-# the tree builder would give the srams a macro tree of their own, clocked well ahead of the
-# flops, so they leave the clock net here and join the register tree once it is built
+# Each sram is clocked through a clock gate of its own. The tree builder would give the gates
+# a macro tree of their own, clocked well ahead of the flops, so the gates leave the clock net
+# here and join the register tree once it is built.
 set block [ord::get_db_block]
 set srams {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    [$inst findITerm clk] disconnect
+    set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    [$gate findITerm CLK] disconnect
     lappend srams $inst
+    dict set sram_gates [$inst getName] $gate
   }
 }
 
@@ -51,10 +55,10 @@ while {[llength $nets]} {
   set nets $next
 }
 
-# each sram gets a buffer of its own, driven from the net that feeds the nearest leaf buffer,
-# so it sits at the leaves' depth
-set buffers_at_srams {}
-set pins_at_buffers {}
+# each sram gate is driven from the net that feeds the nearest leaf buffer, so it sits at the
+# leaves' depth, and is placed at the sram's clock pin
+set gates_at_srams {}
+set pins_at_gates {}
 foreach sram $srams {
   set pin [$sram findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -77,17 +81,12 @@ foreach sram $srams {
       set parent [$input getNet]
     }
   }
-  set name clkbuf_sram_[llength $buffers_at_srams]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  lappend buffers_at_srams $buffer
-  dict set pins_at_buffers $name [get_full_name [get_pins [$sram getName]/clk]]
+  set gate [dict get $sram_gates [$sram getName]]
+  [$gate findITerm CLK] connect $parent
+  $gate setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $gate setPlacementStatus PLACED
+  lappend gates_at_srams $gate
+  dict set pins_at_gates [$gate getName] [get_full_name [get_pins [$sram getName]/clk]]
   puts [format "sram clock: %s from %s, %.1f um away" [$sram getName] [$nearest getName] \
     [expr {$distance / [$block getDbUnitsPerMicron]}]]
 }
@@ -100,13 +99,13 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 
-# the sram buffer drive that lands nearest the mean register arrival at the slow corner
-foreach buffer $buffers_at_srams {
-  set pin [dict get $pins_at_buffers [$buffer getName]]
+# the sram gate drive that lands nearest the mean register arrival at the slow corner
+foreach gate $gates_at_srams {
+  set pin [dict get $pins_at_gates [$gate getName]]
   set best ""
   set best_offset 1e9
-  foreach master $clock_buffers {
-    $buffer swapMaster [[ord::get_db] findMaster $master]
+  foreach master $sram_gate_cells {
+    $gate swapMaster [[ord::get_db] findMaster $master]
     estimate_parasitics -placement
     lassign [sram_clock_offsets] means offsets
     set offset [expr {abs([dict get $offsets $pin slow])}]
@@ -115,9 +114,9 @@ foreach buffer $buffers_at_srams {
       set best $master
     }
   }
-  $buffer swapMaster [[ord::get_db] findMaster $best]
+  $gate swapMaster [[ord::get_db] findMaster $best]
   estimate_parasitics -placement
-  puts [format "sram clock: %s %s, %.1f ps from the mean" [$buffer getName] $best [expr {$best_offset * 1e12}]]
+  puts [format "sram clock: %s %s, %.1f ps from the mean" [$gate getName] $best [expr {$best_offset * 1e12}]]
 }
 
 # late leaves get a branch buffer of their own; the budgets are read again after

@@ -6,6 +6,9 @@
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
+# drives the sram clock gates may take. The rtl instantiates ICGx1, which would drive the
+# macro's 25 fF clock pin with too slow a slew.
+set sram_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set setup_margin 10

@@ -111,6 +111,7 @@ module yaqui_dds
     .slot        (slot),
     .gate_sample (gate_sample),
     .gate_valid  (gate_valid),
+    .scan_en     (scan_en),
     .bcast       (bcast),
     .lane_active (lane_active),
     .gate_active (gate_active),
@@ -159,6 +160,8 @@ module yaqui_dds
     yd_lane u_lane (
       .clk        (clk),
       .rst        (rst_lane[lane]),
+      .slot       (slot),
+      .scan_en    (scan_en),
       .ctx        (rd_data[lane]),
       .wb_phase   (wb_phase[lane]),
       .wb_pos     (wb_pos[lane]),
@@ -179,12 +182,13 @@ module yaqui_dds
     );
 
     yd_env_ram u_env_ram (
-      .clk   (clk),
-      .ce    (ram_ce[lane]),
-      .we    (ram_we[lane]),
-      .addr  (ram_addr[lane]),
-      .wdata (ram_wdata[lane]),
-      .rdata (ram_rdata[lane])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (ram_ce[lane]),
+      .we      (ram_we[lane]),
+      .addr    (ram_addr[lane]),
+      .wdata   (ram_wdata[lane]),
+      .rdata   (ram_rdata[lane])
     );
   end
 

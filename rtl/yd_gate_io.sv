@@ -7,6 +7,7 @@ module yd_gate_io
   input  logic [1:0]             slot,
   input  logic [95:0]            gate_sample,
   input  logic                   gate_valid,
+  input  logic                   scan_en,
   output logic [LANES-1:0][95:0] bcast,
   input  logic [LANES-1:0]       lane_active,
   output logic [TONES-1:0]       gate_active,
@@ -32,11 +33,26 @@ module yd_gate_io
 
   // Every lane gets its own copy of the sample. The flow must keep the
   // copies apart, because a merged register would drive all four lanes.
-  always_ff @(posedge clk) begin
-    if (rst)
-      bcast <= '0;
-    else if (valid_q)
-      bcast <= {LANES{sample_q}};
+  // Each copy is clocked only when a new sample comes.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_copy
+    logic copy_clk;
+    logic [95:0] copy;
+
+    yd_clock_gate u_copy_gate (
+      .clk         (clk),
+      .enable      (valid_q || rst),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      if (rst)
+        copy <= '0;
+      else
+        copy <= sample_q;
+    end
+
+    assign bcast[lane] = copy;
   end
 
   // The lane output of tone k+4s for frame m comes in cycle 4m+s+9. The

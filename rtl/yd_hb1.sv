@@ -35,6 +35,33 @@ module yd_hb1 (
     .gated_clk  (y_clock)
   );
 
+  // The taps change once a frame, so each stage of the even branch loads only in its own
+  // cycle of the frame.
+  logic pair_clock;
+  logic partial_clock;
+  logic total_clock;
+
+  yd_clock_gate pair_gate (
+    .clk        (clk),
+    .enable     (slot == 2'd0 || rst),
+    .test_enable(scan_en),
+    .gated_clk  (pair_clock)
+  );
+
+  yd_clock_gate partial_gate (
+    .clk        (clk),
+    .enable     (slot == 2'd1 || rst),
+    .test_enable(scan_en),
+    .gated_clk  (partial_clock)
+  );
+
+  yd_clock_gate total_gate (
+    .clk        (clk),
+    .enable     (slot == 2'd2 || rst),
+    .test_enable(scan_en),
+    .gated_clk  (total_clock)
+  );
+
   for (genvar rail = 0; rail < 2; rail++) begin : g_rail
     logic [9:1][17:0]   delay;
     logic [9:0][17:0]   tap;
@@ -58,23 +85,35 @@ module yd_hb1 (
     // pre-adds in 4m+16, products in 4m+17, sum in 4m+18, rounding in
     // 4m+19. The 1023 in partial[2] rounds negative ties away from zero,
     // and a non-negative total whose low 11 bits are all ones gets one more
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pair_clock) begin
       if (rst) begin
         for (int i = 0; i < 5; i++) begin
           pair[i] <= '0;
         end
-        for (int i = 0; i < 3; i++) begin
-          partial[i] <= '0;
-        end
-        total_high <= '0;
-        round_up <= 1'b0;
       end else begin
         for (int i = 0; i < 5; i++) begin
           pair[i] <= $signed(tap[i]) + $signed(tap[9 - i]);
         end
+      end
+    end
+
+    always_ff @(posedge partial_clock) begin
+      if (rst) begin
+        for (int i = 0; i < 3; i++) begin
+          partial[i] <= '0;
+        end
+      end else begin
         partial[0] <= 29'(hb1_b0(pair[4]));
         partial[1] <= 29'(hb1_b1(pair[3]));
         partial[2] <= 29'(hb1_b2(pair[2])) + 29'(hb1_b3(pair[1])) + 29'(hb1_b4(pair[0])) + 29'sd1023;
+      end
+    end
+
+    always_ff @(posedge total_clock) begin
+      if (rst) begin
+        total_high <= '0;
+        round_up <= 1'b0;
+      end else begin
         total_high <= total[28:11];
         round_up <= !total[28] && total[10:0] == 11'h7ff;
       end

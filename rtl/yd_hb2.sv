@@ -27,6 +27,17 @@ module yd_hb2 (
     .gated_clk  (delay_clock)
   );
 
+  // The taps change every other cycle, so the pre-adds and the rounding load in even
+  // cycles, and the products with the delay line in odd ones.
+  logic even_clock;
+
+  yd_clock_gate even_gate (
+    .clk        (clk),
+    .enable     (!slot[0] || rst),
+    .test_enable(scan_en),
+    .gated_clk  (even_clock)
+  );
+
   for (genvar rail = 0; rail < 2; rail++) begin : g_rail
     logic [5:1][17:0]   delay;
     logic [5:0][17:0]   tap;
@@ -49,22 +60,28 @@ module yd_hb2 (
 
     // pre-adds in 2n+20, products in 2n+21, sum and rounding (as in
     // yd_hb1) in 2n+22, saturation in 2n+23
-    always_ff @(posedge clk) begin
+    always_ff @(posedge even_clock) begin
       if (rst) begin
         for (int i = 0; i < 3; i++) begin
           pair[i] <= '0;
-        end
-        for (int i = 0; i < 2; i++) begin
-          partial[i] <= '0;
         end
         even <= '0;
       end else begin
         for (int i = 0; i < 3; i++) begin
           pair[i] <= $signed(tap[i]) + $signed(tap[5 - i]);
         end
+        even <= total[29:11] + 19'(!total[29] && total[10:0] == 11'h7ff);
+      end
+    end
+
+    always_ff @(posedge delay_clock) begin
+      if (rst) begin
+        for (int i = 0; i < 2; i++) begin
+          partial[i] <= '0;
+        end
+      end else begin
         partial[0] <= 30'(hb2_b0(pair[2]));
         partial[1] <= 30'(hb2_b1(pair[1])) + 30'(hb2_b2(pair[0])) + 30'sd1023;
-        even <= total[29:11] + 19'(!total[29] && total[10:0] == 11'h7ff);
       end
     end
 

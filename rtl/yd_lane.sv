@@ -3,6 +3,8 @@ module yd_lane
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic [1:0]  slot,
+  input  logic        scan_en,
   input  context_t    ctx,
   output logic [27:0] wb_phase,
   output logic [8:0]  wb_pos,
@@ -32,8 +34,23 @@ module yd_lane
       l0 <= ctx;
   end
 
+  // L1 held point
+  // A word holds two points and a tone plays them in consecutive frames, so each slot keeps
+  // the odd point of the word it read last, and the next sample of the tone takes it from
+  // there instead of clocking the SRAM again. The tone at L1 is in slot slot - 1.
+  logic [1:0] l1_slot;
+  logic [SLOTS-1:0] held_valid;
+  logic [SLOTS-1:0][7:0] held_word;
+  logic [SLOTS-1:0][31:0] held_point;
+  logic held_hit;
+  logic tone_read;
+
+  assign l1_slot = slot - 2'd1;
+  assign held_hit = l0.env_pos[0] && held_valid[l1_slot] && held_word[l1_slot] == l0.env_pos[8:1];
+  assign tone_read = l0.active && !held_hit;
+
   // L1 envelope address
-  assign ram_ce = l0.active | env_read | env_write;
+  assign ram_ce = tone_read | env_read | env_write;
   assign ram_we = env_write;
   assign ram_addr = l0.active ? l0.env_pos[8:1] : env_point[8:1];
 
@@ -65,6 +82,7 @@ module yd_lane
   logic signed [10:0] l1_c2;
   logic signed [11:0] l1_v;
   logic [11:0] l1_q;
+  logic l1_read;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -77,6 +95,7 @@ module yd_lane
       l1_c2 <= '0;
       l1_v <= '0;
       l1_q <= '0;
+      l1_read <= 1'b0;
     end else begin
       l1_base <= l0.phase + l0.freq;
       l1_pos <= l0.env_pos;
@@ -87,15 +106,52 @@ module yd_lane
       l1_c2 <= l0.stark_c2;
       l1_v <= sample;
       l1_q <= square[22:11];
+      l1_read <= tone_read;
     end
   end
 
   // L2 envelope point
-  // The macro drives unknown data after a cycle without chip enable, and an idle tone
-  // must not add it to its phase, so the point of an idle tone is replaced by zero.
+  // An idle tone reads nothing, and the read data then belongs to another access (unknown in
+  // the macro's model after an edge without chip enable), so its point is replaced by zero.
+  // A tone that did not read has its point held in its slot.
+  logic [1:0] l2_slot;
   logic [31:0] point;
 
-  assign point = !l1_active ? '0 : l1_pos[0] ? ram_rdata[63:32] : ram_rdata[31:0];
+  assign l2_slot = slot - 2'd2;
+  assign point = !l1_active ? '0 : !l1_read ? held_point[l2_slot] : l1_pos[0] ? ram_rdata[63:32] : ram_rdata[31:0];
+
+  // L2 held point update
+  // A slot loads after every SRAM read of its tone. An idle tone clears the slot, so that a
+  // point write, which waits for every tone to be idle, never leaves a stale point behind.
+  for (genvar row = 0; row < SLOTS; row++) begin : g_held
+    logic held_clk;
+    logic valid;
+    logic [7:0] word;
+    logic [31:0] odd_point;
+
+    yd_clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      ((l2_slot == 2'(row) && (l1_read || (!l1_active && valid))) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      if (rst) begin
+        valid <= 1'b0;
+        word <= '0;
+        odd_point <= '0;
+      end else begin
+        valid <= l1_read;
+        word <= l1_pos[8:1];
+        odd_point <= ram_rdata[63:32];
+      end
+    end
+
+    assign held_valid[row] = valid;
+    assign held_word[row] = word;
+    assign held_point[row] = odd_point;
+  end
 
   // L2 envelope offset
   logic [27:0] offset_base;

@@ -1068,6 +1068,168 @@ def sincos_sweep(seq):
     seq.drain(80)
 
 
+def held_points(seq):
+    rng = seq.rng
+    power_up(seq, 8)
+
+    # every point distinct, and every rewrite on a half step between the loaded values
+    amplitudes = rng.sample(range(POINTS), POINTS)
+    offsets = rng.sample(range(POINTS), POINTS)
+    seq.load({index: (0x1000 + 120 * amplitudes[index], 128 * offsets[index] - 0x8000) for index in range(POINTS)})
+    spare = list(zip(rng.sample(range(POINTS), POINTS), rng.sample(range(POINTS), POINTS)))
+
+    def rewrite(index):
+        amplitude, offset = spare.pop()
+        return env_point(rng, index, 0x1000 + 120 * amplitude + 60, 128 * offset - 0x8000 + 64)
+
+    settings = seq.random_settings(amp=(2048, 4095))
+    seq.configure(settings)
+    seq.gate_update = lambda s: s.random_gate()
+
+    busy = set()
+
+    def plan(cycle, word):
+        # a clash raises rather than moving the word, because every hazard needs its exact write-back cycle
+        if cycle in busy:
+            raise RuntimeError(f"held_points: two words planned for cycle {cycle}")
+        busy.add(cycle)
+        seq.at(cycle, word)
+
+    def ending(tone, cycle, end, length):
+        plan(cycle - 4 * length, pulse_start(rng, tone, (end - length + 1) % POINTS, end))
+
+    def begin(gap=8):
+        return writeback(0, seq.cycle() + gap)
+
+    # first samples, one-point pulses at odd points
+    start = begin()
+    for k, tone in enumerate(SLOT_ORDER):
+        word = 8 * k + 2
+        length = 1 if (k + k // 4) % 2 else 4
+        plan(start + k, pulse_start(rng, tone, 2 * word + 1, 2 * word + length))
+        plan(start + 32 + k, pulse_start(rng, tone, 2 * word + 6, 2 * word + 5 + length))
+        plan(start + 64 + k, pulse_start(rng, tone, 2 * word + 11, 2 * word + 11))
+    seq.drain(40)
+
+    # odd starts after a pulse in the same or another word
+    for round_ in range(6):
+        start = begin()
+        for k, tone in enumerate(SLOT_ORDER):
+            word = 128 + (8 * k + 3 * round_) % 120
+            end, delay, first, last = (
+                (2 * word, 0, 2 * word + 1, 2 * word + 3),
+                (2 * word + 1, 0, 2 * word + 1, 2 * word + 2),
+                (2 * word, 4, 2 * word + 1, 2 * word + 3),
+                (2 * word + 1, 8, 2 * word + 1, 2 * word + 1),
+                (2 * word, 0, 2 * word + 7, 2 * word + 9),
+                (2 * word + 1, 4, 2 * word - 3, 2 * word - 2),
+            )[(k + round_) % 6]
+            ending(tone, start + 40 + k - delay, end, 7 - delay // 4)
+            plan(start + 40 + k, pulse_start(rng, tone, first, last))
+        seq.drain(40)
+
+    # restarts in mid-pulse to odd points
+    for round_ in range(5):
+        start = begin()
+        for k, tone in enumerate(SLOT_ORDER):
+            word = 8 + (12 + 16 * k + 5 * round_) % 240
+            last, first = (
+                (2 * word, 2 * word + 1),
+                (2 * word + 1, 2 * word + 1),
+                (2 * word, 2 * word - 5),
+                (2 * word + 1, 2 * word + 11),
+                (2 * word + 1, 2 * word),
+            )[(k + round_) % 5]
+            plan(start + k, pulse_start(rng, tone, last - 8, last + 8))
+            plan(start + 36 + k, pulse_start(rng, tone, first, first + 3))
+        seq.drain(40)
+
+    # across the wrap from 511 to 0
+    for round_ in range(7):
+        start = begin()
+        for k, tone in enumerate(SLOT_ORDER):
+            variant = (k + round_) % 7
+            if variant < 4:
+                first, last = ((508, 3), (509, 2), (511, 1), (510, 1))[variant]
+                plan(start + k, pulse_start(rng, tone, first, last))
+            else:
+                end, first, last = ((0, 1, 2), (511, 1, 1), (510, 511, 0))[variant - 4]
+                ending(tone, start + 24 + k, end, 6)
+                plan(start + 24 + k, pulse_start(rng, tone, first, last))
+        seq.drain(40)
+
+    # odd half rewritten after an even last read
+    # The point write is queued behind the pulses, so it reads in the cycle after the last tone's end
+    # and the start behind it lands in that tone's next write-back, with one idle read in between.
+    for round_ in range(16):
+        spread = round_ // 4 + 1
+        tones = [lane + 4 * ((round_ + spread * lane) % 4) for lane in range(4)]
+        last_tone = tones[round_ // 4]
+        others = [tone for tone in tones if tone != last_tone]
+        start = begin()
+        words = {}
+        for lane, tone in enumerate(tones):
+            words[tone] = 2 + 4 * (4 * round_ + lane)
+            cycle = writeback(tone, start + 12 if tone == last_tone else start + 4 * others.index(tone))
+            if (round_ + lane) % 2:
+                plan(cycle, pulse_start(rng, tone, 2 * words[tone] - 3, 2 * words[tone] + 6))
+                plan(cycle + 16, pulse_stop(rng, tone))
+            else:
+                plan(cycle, pulse_start(rng, tone, 2 * words[tone] - 3, 2 * words[tone]))
+        odd = 2 * words[last_tone] + 1
+        seq.send(rewrite(odd), pulse_start(rng, last_tone, odd, odd))
+        for tone in others:
+            seq.send(rewrite(2 * words[tone] + 1))
+        for tone in others:
+            seq.send(pulse_start(rng, tone, 2 * words[tone] + 1, 2 * words[tone] + 2))
+        seq.drain(40)
+
+    # stop and start at the same odd point
+    for round_ in range(3):
+        start = begin(28)
+        for k, tone in enumerate(SLOT_ORDER):
+            word = 8 + (20 + 15 * k + 7 * round_) % 240
+            variant = (k + round_) % 3
+            stop = start + 20 + k % 4 + 16 * (k // 4)
+            last = 2 * word + (variant == 1)
+            plan(stop - 20, pulse_start(rng, tone, last - 4, last + 8))
+            plan(stop, pulse_stop(rng, tone))
+            plan(stop + (8 if variant == 2 else 4), pulse_start(rng, tone, 2 * word + 1, 2 * word + 3))
+        seq.drain(40)
+
+    # reset in every cycle of a frame
+    # The region registers assert in each cycle of a frame, while every lane is at L2 with a tone that read
+    # its SRAM or played the odd point it kept. Starts then follow at the odd points of the words read last.
+    for variant in range(8):
+        start = begin()
+        fall = start + 28 + (variant % 4 + 2) % 4
+        loading_slot = (fall + 1) % 4
+        targets = {}
+        for k, tone in enumerate(SLOT_ORDER):
+            word = 16 + (14 * k + 29 * variant) % 220
+            last_read = fall + 2 - (fall + 1 - start - k) % 4
+            reads = (last_read - start - k - 1) // 4
+            last = 2 * word + (variant // 4 if tone // 4 == loading_slot else (k + variant) % 2)
+            plan(start + k, pulse_start(rng, tone, (last - reads) % POINTS, (last - reads + 40) % POINTS))
+            targets[tone] = last | 1
+        seq.run_until(fall)
+        seq.reset(8)
+        busy.clear()
+        seq.configure(settings)
+        for k, tone in enumerate(SLOT_ORDER):
+            if (k + variant) % 2:
+                seq.send(rewrite(targets[tone]))
+        seq.drain(4)
+        start = begin()
+        for k, tone in enumerate(SLOT_ORDER):
+            plan(start + k, pulse_start(rng, tone, targets[tone], (targets[tone] + k % 3) % POINTS))
+        seq.drain(40)
+
+    seq.drain(60)
+    if seq.slips:
+        raise RuntimeError(f"held_points: {len(seq.slips)} timed words off their cycle")
+
+
 def main():
     runs = {
         "workload": (workload, 1),
@@ -1079,6 +1241,7 @@ def main():
         "reset_random": (reset_random, 7),
         "limits": (limits, 8),
         "sincos_sweep": (sincos_sweep, 9),
+        "held_points": (held_points, 10),
     }
     names = sys.argv[1:] or list(runs)
     for name in names:
