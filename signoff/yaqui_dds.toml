@@ -29,6 +29,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; the RTL declares the ports and ties scan_out low"
 
+# Four of these channels sit on one controller, and release 1.1 takes a tenth off the 55.81 mW
+# that release 1.0 drew on the sustained workload, at the same clock, outline, ports and function.
+[[goal]]
+figure = "power_mw"
+max = 50.2
+
 [power]
 workload = "test=workload"
 # The controller's grid joins the block's m8 and m9 straps where they meet the die edge
