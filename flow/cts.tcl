@@ -55,10 +55,11 @@ while {[llength $nets]} {
   set nets $next
 }
 
-# each sram gate is driven from the net that feeds the nearest leaf buffer, so it sits at the
-# leaves' depth, and is placed at the sram's clock pin
+# each sram gate is placed at the sram's clock pin and driven from the net that feeds the
+# nearest leaf buffer, or from the net one level above it, since a gate is slower than a buffer
 set gates_at_srams {}
 set pins_at_gates {}
+set feeds_at_gates {}
 foreach sram $srams {
   set pin [$sram findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -81,7 +82,13 @@ foreach sram $srams {
       set parent [$input getNet]
     }
   }
+  set feeds [list $parent]
+  set above [$parent getFirstOutput]
+  if {$above ne "NULL" && [string match BUF* [[[$above getInst] getMaster] getName]]} {
+    lappend feeds [[[$above getInst] findITerm A] getNet]
+  }
   set gate [dict get $sram_gates [$sram getName]]
+  dict set feeds_at_gates [$gate getName] $feeds
   [$gate findITerm CLK] connect $parent
   $gate setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
   $gate setPlacementStatus PLACED
@@ -99,24 +106,33 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 
-# the sram gate drive that lands nearest the mean register arrival at the slow corner
+# the sram gate feed and drive that land nearest the mean register arrival at the slow corner
 foreach gate $gates_at_srams {
   set pin [dict get $pins_at_gates [$gate getName]]
+  set clock_pin [$gate findITerm CLK]
   set best ""
   set best_offset 1e9
-  foreach master $sram_gate_cells {
-    $gate swapMaster [[ord::get_db] findMaster $master]
-    estimate_parasitics -placement
-    lassign [sram_clock_offsets] means offsets
-    set offset [expr {abs([dict get $offsets $pin slow])}]
-    if {$offset < $best_offset} {
-      set best_offset $offset
-      set best $master
+  foreach feed [dict get $feeds_at_gates [$gate getName]] {
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    foreach master $sram_gate_cells {
+      $gate swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      lassign [sram_clock_offsets] means offsets
+      set offset [dict get $offsets $pin slow]
+      if {abs($offset) < abs($best_offset)} {
+        set best_offset $offset
+        set best [list $feed $master]
+      }
     }
   }
-  $gate swapMaster [[ord::get_db] findMaster $best]
+  lassign $best feed master
+  $clock_pin disconnect
+  $clock_pin connect $feed
+  $gate swapMaster [[ord::get_db] findMaster $master]
   estimate_parasitics -placement
-  puts [format "sram clock: %s %s, %.1f ps from the mean" [$gate getName] $best [expr {$best_offset * 1e12}]]
+  puts [format "sram clock: %s %s from %s, %+.1f ps from the mean" [$gate getName] $master \
+    [$feed getName] [expr {$best_offset * 1e12}]]
 }
 
 # late leaves get a branch buffer of their own; the budgets are read again after
