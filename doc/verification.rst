@@ -105,4 +105,24 @@ These checks are the project's own. Each was seen to fail on a bad input.
 Not run
 -------
 
-Equivalence, crossings, structure, and every layout, timing and deck check of ``signoff`` need the routed design, which does not exist yet. Gate-level simulation has passed on the synthesized netlist only (``signoff --only gatesim``, every run from three random starts and from all ones); its final-netlist half needs the routed database. The scan flush checks shifting only, with zero delays and no capture cycle. The model and the bench share the specification, so a fault in the specification itself is not found by comparing them.
+The sign-off runs of each release (``make signoff`` from a fresh clone, then ``signoff run --release`` on the same build) ran every check of ``signoff``, and four had nothing to judge: ``frozen`` (the configuration freezes nothing, since no change was made as an ECO), ``antenna`` (the kit has no antenna rules), ``rebuilt`` (no view is rebuilt from another) and ``levels`` (one flat level). ``faults`` had nothing to judge either, because no fault is planted in a copy of the project, and ``record`` is judged by the ``--release`` run against the figures that the first run wrote to ``runs/signoff.csv``. The checks that ran left these parts out, as their notes say:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Left out or estimated
+   * - ``equiv``, ``rtl``
+     - compared with ``scan_en`` and ``test_mode`` at 0 only, so the scan outputs are not compared; in ``rtl`` 21 of about 22,000 compare points (the L1 square registers) rest on 20,000 random cycles, not on a proof
+   * - ``crossings``
+     - ``shift`` mode only shifts the chains and was not searched; the reset's crossing in ``shift`` is listed with a reason and not verified
+   * - ``drc``
+     - the deck runs on 56 of the die's 276 windows a draw; further draws with ``--seed`` are listed with each release's record, and windows that no draw reached are unchecked by the deck; markers of rules that stock blocks also break are not judged; the SRAMs are black boxes taken as their LEF pins
+   * - ``lvs``
+     - the kit has no LVS deck, so the metal and vias of the GDS were traced to the cells' pins and no device was extracted
+   * - ``slack``, ``power``, ``ir``
+     - the SRAM has a typical view only, so paths through it, the power and the IR drop are estimates; the power has no glitches, since its activity comes from a simulation without cell delays
+   * - ``routing``
+     - nets with a non-default rule were held to the technology LEF's spacing, not to that rule's
+
+The project's own scripts leave these parts out. The scan flush checks shifting only, with zero delays and no capture cycle. The four-state check starts from all unknowns and runs one short sequence. The model and the bench share the specification, so a fault in the specification itself is not found by comparing them. The clock gating that saves power is seen by no bench run (a gate stuck open changes no output), only by the power figure of the sign-off run.

@@ -116,3 +116,13 @@ Every run of the flow that decided something, in order. Slacks are at the slow c
      - 0 judged (147 of 276 windows in four draws)
      - 12,728
      - ``r10-release.rst``
+   * - r11
+     - 7b7d1de, 5efc7f8
+     - global route (power changes, first trial)
+     - -0.4
+     - -0.4
+     - +10.0
+     - 0
+     - 
+     - 13,157
+     - ``r11-power-trial.rst``
