@@ -60,11 +60,13 @@ set cell_padding 1
 # 106 pins along the west strip, stayed under the 320 ps slew limit on both estimates and
 # reached 369 ps at SS and 391 ps at FF once its wires were extracted: the estimates were at
 # least 15% and 22% short on it. The repair therefore works to 80% of the slew and
-# capacitance limits, and no net may drive more than 32 pins, so that no enable or select
-# reaches a long wire with a hundred loads.
+# capacitance limits, and no net may drive more than 64 pins, so that no enable or select
+# reaches a long wire with a hundred loads. Up to release 1.0 the limit was 32, which put about
+# 200 short branches of the placer's own buffer trees (33 to 98 loads) behind chains of BUFx2,
+# for 47 ps of setup after placement and about 80 um2 of buffers.
 set repair_slew_margin 20
 set repair_cap_margin 20
-set max_fanout 32
+set max_fanout 64
 set scan_band_height 5.4
 set signal_layers M2-M7
 set clock_layers M4-M7
