@@ -38,6 +38,7 @@ FLOW_UNITS = [
     ("place*", r"place\d+$"),
     ("fanout*", r"fanout\d+$"),
     ("rebuffer*", r"rebuffer\d+$"),
+    ("split*", r"split\d*$"),
     ("hold*", r"hold\d+$"),
     ("load_slew*", r"load_slew\d+$"),
     ("wire*", r"wire\d+$"),
@@ -499,8 +500,10 @@ def stage_table(design, power, per_unit):
             stage = STAGES[register_tag(name)[2]]
         elif kind == "logic":
             stage = stage_of(design, name, lane)
+        elif kind == "gate" and ".g_held[" in name:
+            stage = STAGES[2]
         else:
-            fail(f"{name} of lane {lane} is neither a register nor logic")
+            fail(f"{name} of lane {lane} is neither a register, logic nor a held-point gate")
         lanes[lane][stage][column] += 1
         lanes[lane][stage][column + 1] += power[name]
 
