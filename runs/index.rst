@@ -126,3 +126,13 @@ Every run of the flow that decided something, in order. Slacks are at the slow c
      - 
      - 13,157
      - ``r11-power-trial.rst``
+   * - r12
+     - f1ce820
+     - whole sign-off, PASS with power 49.29 mW; ``make signoff`` FAIL on utilization 54.21%
+     - +11.3
+     - 0
+     - +6.2
+     - 0
+     - 0 judged (56 of 276 windows)
+     - 13,157
+     - ``r12-power-release-attempt.rst``
