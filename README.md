@@ -32,9 +32,13 @@ The picture is the final placement of run r10, release 1.0, drawn from its DEF b
 
 This is release 1.0, commit a7d06b5. The design is signed off. Run r10, one uninterrupted `make signoff` from a fresh clone of commit 3943388 with an empty `build/`, gave SIGNOFF PASS (28 checks passed, six not applicable with the reasons in its record) and passed the project's own scripts, the read-back of the hand-off views among them. Commit a7d06b5 adds the run's figures in `runs/signoff.csv`, and `signoff run --release` on the same build at that commit gave SIGNOFF PASS with `lock` and `record` judged. The record is `runs/r10-release.rst`. The release's design rebuilds from its own checkout with `make signoff`, and later commits on main change documents and records only.
 
+## Newer on main
+
+Main carries the power changes for release 1.1, which is not yet signed off. Each lane keeps the odd envelope point of the word its tone read last, so every SRAM word is read once for both of its points, and each SRAM's clock is gated by its chip enable. The rebroadcast copies of the gate sample, the filters' pipeline registers and the gain products load only in their own cycle (specification, Clock gating; review rows P1 to P5; bench run `held_points`). `signoff/yaqui_dds.toml` holds a goal of at most 50.2 mW for `power_mw`. Run r12 (`runs/r12-power-release-attempt.rst`), a whole `make signoff` of commit f1ce820, gave SIGNOFF PASS with 49.29 mW, but the project's targets script failed on the final utilization (54.21% against 52% +-2 points), so it is not a release. The place stage now allows 64 loads a net instead of 32, which saves cell area, and the next release run follows from that commit.
+
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the reference model; the RTL, frozen; the testbench with nine runs, coverage and mutants; the flow from synthesis to GDS with scan, clock tree, routing and a hold ECO as a scripted stage; the whole `signoff` run in both modes; the project's own scripts on the final layout (scan flush through all eight chains, four-state reset check, targets, views read-back); the hand-off views; and the power-source check on the floorplan's grid. `signoff/pending` is empty. Builds repeat at a fixed thread count. Run r09 rebuilt r08's flow from a later commit (464bd4c, the same scripts up to GDS) on a later day and gave byte-identical routed and final databases and netlist, and a GDS that differed only in its date fields (`runs/r09-views-in-run.rst`).
+Closed: the specification, interface and review table; the reference model; the RTL, frozen; the testbench with nine runs, coverage and mutants; the flow from synthesis to GDS with scan, clock tree, routing and a hold ECO as a scripted stage; the whole `signoff` run in both modes; the project's own scripts on the final layout (scan flush through all eight chains, four-state reset check, targets, views read-back); the hand-off views; and the power-source check on the floorplan's grid. There is no `signoff/pending` file, so no sign-off item is listed as open. Builds repeat at a fixed thread count. Run r09 rebuilt r08's flow from a later commit (464bd4c, the same scripts up to GDS) on a later day and gave byte-identical routed and final databases and netlist, and a GDS that differed only in its date fields (`runs/r09-views-in-run.rst`).
 
 Open:
 
@@ -45,7 +49,7 @@ Open:
 
 ## RTL freeze
 
-The RTL is frozen at commit c6f1867 (see the specification, RTL freeze). A later RTL change needs a reason from a report, a review finding or a failing test, written in its commit.
+The RTL is frozen at commit c6f1867 (see the specification, RTL freeze). A later RTL change needs a reason from a report, a review finding or a failing test, written in its commit. The power changes of commit 7b7d1de are such a change, motivated by release 1.0's power figures and reviewed as rows P1 to P5 of the review table.
 
 ## Tools
 
