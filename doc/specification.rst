@@ -492,7 +492,7 @@ Because the block is fed only at its edges, the drop is largest at its centre, a
 RTL freeze
 ----------
 
-The RTL is frozen at commit c6f1867, the last change to ``rtl/``. At that RTL the layout and logic checks of ``signoff`` that were run on the clock-tree database of run r05 (structure, equivalence, crossings, and the netlist against the RTL) passed, and coverage is 100% of lines and branches. After the freeze an RTL change needs a reason from a report, a review finding or a failing test, and that reason is written in its commit.
+The RTL was frozen at commit c6f1867 for release 1.0. Release 1.1 changes it for power in commit 7b7d1de (the held envelope point, the gated SRAM clocks and the registers that load only in their own cycle), with the figures that motivated it in that commit and the review in rows P1 to P5 of the review table. At the frozen RTL the layout and logic checks of ``signoff`` that were run on the clock-tree database of run r05 (structure, equivalence, crossings, and the netlist against the RTL) passed, and coverage is 100% of lines and branches. After the freeze an RTL change needs a reason from a report, a review finding or a failing test, and that reason is written in its commit.
 
 Sign-off names
 --------------
