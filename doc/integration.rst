@@ -6,7 +6,7 @@ Yaqui-DDS is delivered as one flat hard macro with a single clock. These notes g
 Placement and pins
 ------------------
 
-The macro is a 2:1 rectangle with its long edges north and south: a die of 228.96 by 114.48 um around a core of 220.32 by 110.16 um. Pins lie on M5 on the north and south edges and on M4 on the east and west edges. The table below gives every signal pin of run r10 (release 1.0) by edge, with the span of each bus along its edge, measured from the die's south-west corner.
+The macro is a 2:1 rectangle with its long edges north and south: a die of 228.96 by 114.48 um around a core of 220.32 by 110.16 um. Pins lie on M5 on the north and south edges and on M4 on the east and west edges. The table below gives every signal pin of run r10 (release 1.0) by edge, which release 1.1 keeps, with the span of each bus along its edge, measured from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ The macro is a 2:1 rectangle with its long edges north and south: a die of 228.9
 Timing at the boundary
 ----------------------
 
-Every port budget counts from the mean clock arrival at the block's registers. The top level owns the rest of each period. To balance its own tree with the block's, the top level should take that mean arrival as the insertion delay behind the ``clk`` pin. In run r10 (release 1.0) the mean arrival, from the ``clk`` pin to the register clock pins, was 249.8 ps at SS, 186.6 ps at TT and 150.4 ps at FF, and the port registers lay within 22.4, 19.5 and 17.8 ps of it.
+Every port budget counts from the mean clock arrival at the block's registers. The top level owns the rest of each period. To balance its own tree with the block's, the top level should take that mean arrival as the insertion delay behind the ``clk`` pin. In run r13 (release 1.1) the mean arrival, from the ``clk`` pin to the register clock pins, was 273.6 ps at SS, 202.8 ps at TT and 162.7 ps at FF, and the port registers lay within 31.1, 23.1 and 19.1 ps of it. Release 1.1's clock gates made the tree later than release 1.0's (249.8, 186.6 and 150.4 ps in run r10), so a top level balanced to release 1.0 must move its insertion for the block by about 24 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -53,11 +53,11 @@ Every port budget counts from the mean clock arrival at the block's registers. T
      - 50% of the period in ``func``, 40% in ``shift`` (10 ns)
      - ``BUFx4_ASAP7_75t_L``, 5 fF
 
-The block's hold slack at FF is small. In run r10 the worst path was +2.6 ps (from ``scan_in[1]`` in ``func``), the worst between registers +5.9 ps, both after the 8 ps hold uncertainty. The block leaves no further margin for a top level that times it flat with its own extraction, where hold inside a block can read a few picoseconds worse than in the block alone, so such a top level should check the block's internal hold paths at FF rather than rely on this figure.
+The block's hold slack at FF is small. In run r13 the worst path was +6.9 ps (a scan link between two registers of lane 0 in ``func``), after the 8 ps hold uncertainty (release 1.0: +2.6 ps). The block leaves no further margin for a top level that times it flat with its own extraction, where hold inside a block can read a few picoseconds worse than in the block alone, so such a top level should check the block's internal hold paths at FF rather than rely on this figure.
 
 ``rst_n`` is asynchronous. It may fall at any time and must stay low for at least 8 rising edges of ``clk``; the block releases it internally on a clock edge. ``scan_en`` and ``test_mode`` must be held at 0 in mission mode.
 
-The context file, the largest register group, holds 7,567 cells and 1,166.0 um2 of cell area in run r10, and its worst read-port slack is +543.2 ps at SS (extracted, lane 1), so the file does not limit the clock.
+The context file, the largest register group, holds 7,551 cells and 1,165.4 um2 of cell area in run r13, and its worst read-port slack is +548.6 ps at SS (extracted, lane 3), so the file does not limit the clock.
 
 Use
 ---
@@ -85,7 +85,7 @@ The flags are timed against ``dac_data`` in clock cycles, as the specification d
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its grid has M1 and M2 rails, narrow M7 risers, and a mesh of M8 straps (2.0 um at a 6.48 um pitch for each net, east to west) and M9 straps (2.0 um at a 6.48 um pitch for each net, north to south). The M9 straps are the block's supply pins, and the M8 straps end at the east and west die edges. The controller's grid must join the block where these straps meet the die edge: the 136 M9 ends on the north and south edges and the 68 M8 ends on the east and west edges, whose coordinates are the power sources in ``signoff/yaqui_dds.toml``. The static drop limit of 2.5% per rail is judged inside the block from those points, so any drop in the controller's grid up to them comes on top. The analysis counts each SRAM at about 4.8 mW (the specification's 1.8 mW plus the macro's own clock energy). In run r10 the block drew 55.8 mW at TT on the sustained workload, and the drop was 1.87% on VDD and 1.27% on VSS. Both figures are estimates, because the SRAM has a typical model only.
+The block has one supply pair, ``VDD`` and ``VSS``. Its grid has M1 and M2 rails, narrow M7 risers, and a mesh of M8 straps (2.0 um at a 6.48 um pitch for each net, east to west) and M9 straps (2.0 um at a 6.48 um pitch for each net, north to south). The M9 straps are the block's supply pins, and the M8 straps end at the east and west die edges. The controller's grid must join the block where these straps meet the die edge: the 136 M9 ends on the north and south edges and the 68 M8 ends on the east and west edges, whose coordinates are the power sources in ``signoff/yaqui_dds.toml``. The static drop limit of 2.5% per rail is judged inside the block from those points, so any drop in the controller's grid up to them comes on top. The analysis counts each SRAM at about 4.8 mW (the specification's 1.8 mW plus the macro's own clock energy). In run r13 (release 1.1) the block drew 49.1 mW at TT on the sustained workload, and the drop was 1.41% on VDD and 1.35% on VSS (release 1.0: 55.8 mW, 1.87% and 1.27%). Both figures are estimates, because the SRAM has a typical model only. The SRAM clocks are gated by their chip enables, so the block's power depends on its use: an SRAM is clocked only for a tone's read of a new word and for the two cycles of an envelope point write, and about half the cycles clock it when all 16 tones play.
 
 Hand-off views
 --------------
@@ -122,9 +122,9 @@ A Liberty arc has one delay. The clock-to-output arcs of ``yaqui_dds_CORNER.lib`
 
 The ``func`` budgets count from the register nearest the block's mean clock arrival, at its late arrival for ``-max`` and its early arrival for ``-min``. A top level that times the block by its model has only the ``clk`` pin, so it must count the budgets from that pin plus the arrival in ``yaqui_dds_CORNER_reference.tcl``. An input delay is then ``-reference_pin`` the instance's ``clk`` pin with the budget plus ``reference_late`` for ``-max`` and ``reference_early`` for ``-min``, and an output delay the budget less ``reference_late`` for ``-max`` and less ``reference_early`` for ``-min``. ``scripts/check_views.sdc`` applies them so.
 
-``make check-views`` reads the views back in this way and compares them with the block's own timing (``doc/verification.rst``). On run r07 the models gave the block's worst setup and hold slack at every interface within 1.5 ps at all three corners. On the views of run r08's layout, written by commit 397781e, they agreed within 1.62 ps, and inside the sign-off run of release 1.0 (run r10) within 1.33 ps at all three corners (``runs/r10/views_check.txt``). In both, the abstract's pins, supply straps and obstructions matched the layout.
+``make check-views`` reads the views back in this way and compares them with the block's own timing (``doc/verification.rst``). On run r07 the models gave the block's worst setup and hold slack at every interface within 1.5 ps at all three corners. On the views of run r08's layout, written by commit 397781e, they agreed within 1.62 ps, inside the sign-off run of release 1.0 (run r10) within 1.33 ps (``runs/r10/views_check.txt``), and inside that of release 1.1 (run r13) within 1.55 ps at all three corners (``runs/r13/views_check.txt``). In each, the abstract's pins, supply straps and obstructions matched the layout.
 
 What is signed off
 ------------------
 
-Release 1.0 is commit a7d06b5. Run r10 (commit 3943388, whose flow it carries) passed the whole ``signoff`` run in both modes with SIGNOFF PASS, and ``signoff run --release`` on its build at a7d06b5 passed with the locked limits and the recorded figures judged. Its record is ``runs/r10-release.rst``. Setup, hold, slew, capacitance, port-register skew, clock slew, IR drop, routing, DRC on the deck's sample of windows and the metal trace of LVS are judged by that run, and the hand-off views were written and read back inside it. Three points rest on less than a full check. The SRAM has a typical timing model only, so the figures of paths through it and the power and IR drop are estimates. The DRC deck ran on 147 of the die's 276 windows over four draws. The kit has no LVS device deck, so LVS traced the metal to the cells' pins.
+Release 1.1 is commit 64a3a2e. Run r13 (commit 434a4ba, whose flow and RTL it carries) passed the whole ``signoff`` run in both modes with SIGNOFF PASS, and ``signoff run --release`` on its build at 64a3a2e passed with the locked limits and the recorded figures judged. Its record is ``runs/r13-release.rst``. Setup, hold, slew, capacitance, port-register skew, clock slew, power, IR drop, routing, DRC on the deck's sample of windows and the metal trace of LVS are judged by that run, and the hand-off views were written and read back inside it. Three points rest on less than a full check. The SRAM has a typical timing model only, so the figures of paths through it and the power and IR drop are estimates. The DRC deck ran on 233 of the die's 276 windows over 21 draws, and the 43 windows that no draw reached hold few or no logic cells. The kit has no LVS device deck, so LVS traced the metal to the cells' pins. Release 1.0 (commit a7d06b5, run r10) has the same ports, pins, outline and function.

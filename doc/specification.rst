@@ -155,7 +155,7 @@ The entry totals 112 bits. Lane port ``k`` reads and writes only entries ``k``, 
 
 Each entry has two clock gates: one for the dynamic fields (phase, position, active), enabled in the entry's write-back cycle, and one for the static fields, enabled when the command unit writes the entry. The file has 1,792 flops behind 32 gates.
 
-In the layout of release 1.0 (run r10, commit 3943388) the context file is placed in 7,567 cells with 1,166.0 um2 of cell area. Its read ports, from the context flops through the 4:1 read muxes to the lane's L0 registers, have a worst setup slack of +543.2 ps at SS with extracted parasitics (lane 1; lanes 0, 2 and 3 have +604.4, +600.6 and +605.6 ps), measured by ``scripts/targets.sh`` on the final database.
+In the layout of release 1.1 (run r13, commit 434a4ba) the context file is placed in 7,551 cells with 1,165.4 um2 of cell area. Its read ports, from the context flops through the 4:1 read muxes to the lane's L0 registers, have a worst setup slack of +548.6 ps at SS with extracted parasitics (lane 3; lanes 0, 1 and 2 have +566.8, +555.1 and +603.0 ps), measured by ``scripts/targets.sh`` on the final database. Release 1.0 (run r10) had 1,166.0 um2 and +543.2 ps.
 
 Lane pipeline
 ~~~~~~~~~~~~~
@@ -396,7 +396,7 @@ Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. In the RTL ``s
 Size and margins
 ----------------
 
-The plan estimated 53,500 cells. The first synthesis (run r01, commit 033fac0) gave 78,398 cells, 12,535 um2 with the four SRAMs, and the planned size was corrected to it. The restructured lane of commit c6f1867, mapped with a delay target for ABC (run r03, commit ecaa1c7), gives 72,309 cells. Each lane maps to about 12,700 cells, because every wide product is split over two stages and every register resets, while the context file, with 4:1 read muxes, maps to 7,781 cells rather than the 17,000 estimated for 16:1 muxes. The specification's ceiling of 107,000 cells leaves 37% of margin.
+The plan estimated 53,500 cells. The first synthesis (run r01, commit 033fac0) gave 78,398 cells, 12,535 um2 with the four SRAMs, and the planned size was corrected to it. The restructured lane of commit c6f1867, mapped with a delay target for ABC (run r03, commit ecaa1c7), gives 72,309 cells. Each lane maps to about 12,700 cells, because every wide product is split over two stages and every register resets, while the context file, with 4:1 read muxes, maps to 7,781 cells rather than the 17,000 estimated for 16:1 muxes. The specification's ceiling of 107,000 cells leaves 37% of margin. The held envelope points and the clock gates of release 1.1 add 1,139 cells at synthesis (73,444 in run r13, 11,951 um2 with the SRAMs), most of them the 656 held-point flops of the four lanes, and the final layout holds 75,855 cells with 10,148 um2 of cell area, 53.8% of the core with the SRAMs.
 
 .. list-table::
    :header-rows: 1

@@ -113,7 +113,7 @@ The sign-off runs of each release (``make signoff`` from a fresh clone, then ``s
    * - Check
      - Left out or estimated
    * - ``equiv``, ``rtl``
-     - compared with ``scan_en`` and ``test_mode`` at 0 only, so the scan outputs are not compared; in ``rtl`` 21 of about 22,000 compare points (the L1 square registers) rest on 20,000 random cycles, not on a proof
+     - compared with ``scan_en`` and ``test_mode`` at 0 only, so the scan outputs are not compared; in ``rtl`` 20 of 24,042 compare points in release 1.1 (21 of 21,962 in release 1.0), the L1 square registers, rest on 20,000 random cycles, not on a proof
    * - ``crossings``
      - ``shift`` mode only shifts the chains and was not searched; the reset's crossing in ``shift`` is listed with a reason and not verified
    * - ``drc``

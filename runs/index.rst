@@ -113,7 +113,7 @@ Every run of the flow that decided something, in order. Slacks are at the slow c
      - 0
      - +2.6
      - 0
-     - 0 judged (147 of 276 windows in four draws)
+     - 0 judged (226 of 276 windows in 35 draws)
      - 12,728
      - ``r10-release.rst``
    * - r11
@@ -136,3 +136,13 @@ Every run of the flow that decided something, in order. Slacks are at the slow c
      - 0 judged (56 of 276 windows)
      - 13,157
      - ``r12-power-release-attempt.rst``
+   * - r13
+     - 434a4ba
+     - whole sign-off with the views and their check, PASS with power 49.13 mW; ``--release`` PASS at 64a3a2e (release 1.1)
+     - +8.3
+     - 0
+     - +6.9
+     - 0
+     - 0 judged (233 of 276 windows in 21 draws)
+     - 13,058
+     - ``r13-release.rst``
