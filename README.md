@@ -71,7 +71,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 
 ## Test command
 
-`make ci` is the test command; `.ci/run` installs what it uses and calls it. The flow in CI stops at global placement, and the checks that apply there run on the globally placed database. The generated-file check runs first, the function and four-state checks run beside the flow, and the placement checks follow global placement in two lanes. `.ci/run` on a fresh clone of commit 07e7152 with an empty `build/` and an empty home, at 4 threads beside an 8-thread release run, took 12.1 minutes with all 10 steps passed. On a fresh clone of commit 11aa30b, at the default 8 threads on an otherwise idle machine, it took 10.8 minutes, of which the flow to global placement took 480 s (9.4 minutes and 410 s on 0640cea) (11.1 minutes at 4 threads beside an 8-thread run, on 568d233).
+`make ci` is the test command; `.ci/run` installs what it uses and calls it. The flow in CI stops at global placement, and the checks that apply there run on the globally placed database. The generated-file check runs first, the function and four-state checks run beside the flow, and the placement checks follow global placement in two lanes. `.ci/run` on a fresh clone of commit 6d463a6 with an empty `build/` and an empty home, at the default 8 threads, took 12.6 minutes with all 10 steps passed (on 07e7152, at 4 threads beside an 8-thread release run, 12.1 minutes). On a fresh clone of commit 11aa30b, at the default 8 threads on an otherwise idle machine, it took 10.8 minutes, of which the flow to global placement took 480 s (9.4 minutes and 410 s on 0640cea) (11.1 minutes at 4 threads beside an 8-thread run, on 568d233).
 
 | Step | Command | Fails on |
 |---|---|---|
