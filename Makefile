@@ -178,3 +178,33 @@ signoff: views
 .PHONY: scan-flush
 scan-flush:
 	tests/scan/run.sh $(RESULTS)/placed.odb
+
+# Release 1.2 adds TONE_PHASE_STEP as an ECO on the frozen sources. The copy holds rtl/, model/
+# and the generator with the three patches applied, and its own vector files in tests/cases.
+ECO_COPY ?= build/eco/phase_step
+ECO_PATCHES := eco/phase_step/rtl.patch eco/phase_step/model.patch eco/phase_step/tests.patch
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv model/*.py)) tests/gen_cases.py
+
+.PHONY: eco-copy eco-check-generated
+
+eco-copy: $(ECO_COPY)/copied
+
+$(ECO_COPY)/eco.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_SOURCES) $(ECO_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# no fuzz is allowed and rejects are discarded, so a patch that no longer fits stops the copy
+$(ECO_COPY)/copied: $(ECO_COPY)/eco.inputs
+	rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/model $(ECO_COPY)/tests $@
+	cp --parents $(ECO_SOURCES) $(ECO_COPY)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_COPY) -p1 -F 0 -N -s --no-backup-if-mismatch -r - -i $(CURDIR)/$$patch || exit 1; \
+	done
+	cd $(ECO_COPY) && python3 tests/gen_cases.py
+	touch $@
+
+eco-check-generated: eco-copy
+	rm -rf $(ECO_COPY)/tests/cases
+	cd $(ECO_COPY) && python3 tests/gen_cases.py
+	diff -rq $(ECO_COPY)/tests/cases tests/cases

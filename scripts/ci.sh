@@ -11,7 +11,7 @@ results=build/flow/results
 
 signoff_only() {
   # a partial run exits 0 unless a check that it ran failed; the verdict line is checked as well
-  signoff run signoff/yaqui_dds.toml -j "${NUM_CORES:-8}" --only "$1" --out "$out/$2" | tee "$out/$2.txt"
+  signoff run "${3:-signoff/yaqui_dds.toml}" -j "${NUM_CORES:-8}" --only "$1" --out "$out/$2" | tee "$out/$2.txt"
   tail -n 1 "$out/$2.txt" | grep -Eq '^SIGNOFF (PASS|PARTIAL)'
 }
 
@@ -32,12 +32,20 @@ layout() {
   wait
 }
 
+# the phase-step ECO builds its patched copy in a build folder of its own, then checks it
+eco() {
+  run_step eco_generated make -s eco-copy eco-check-generated &&
+    run_step eco_function signoff_only lock,design,bench,coverage,mutants eco_function signoff/yaqui_dds_phase_step.toml
+}
+
 layout &
+eco &
 run_step function signoff_only lock,design,bench,coverage,mutants function &
 run_step xcheck tests/xcheck/run.sh
 wait
 
-for name in generated function global_place size placecheck targets early sources floorplan xcheck; do
+for name in generated function eco_generated eco_function global_place size placecheck targets early sources floorplan \
+  xcheck; do
   report_step $name
 done
 echo "$passed passed, $failed failed"
