@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Each row below is a fault that was shown with a failing case, and the fix that the specification now carries. Rows R1 to R8 come from the first review of the plan and rows N1 and N2 from a second one. Rows P1 to P5 come from the reviews of the power changes of release 1.1 (the held envelope point with gated SRAM clocks and rebroadcast copies, and the filter and gain registers that load only in their own cycle), each reviewed from the requirements, the specification and the change alone. The last column names the bench run (``+test=NAME``) or flow stage that shows the fix holding.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Each row below is a fault that was shown with a failing case, and the fix that the specification now carries. Rows R1 to R8 come from the first review of the plan and rows N1 and N2 from a second one. Rows P1 to P5 come from the reviews of the power changes of release 1.1 (the held envelope point with gated SRAM clocks and rebroadcast copies, and the filter and gain registers that load only in their own cycle), each reviewed from the requirements, the specification and the change alone. Rows E1 to E5 come from the review of the plan of release 1.2, the ``TONE_PHASE_STEP`` command built as an ECO, and rows S1 to S4 from the review of its specification text, RTL patch and netlist plan, done the same way. The last column names the bench run (``+test=NAME``) or flow stage that shows the fix holding.
 
 .. list-table::
    :header-rows: 1
@@ -87,4 +87,48 @@ The plan was reviewed against the requirements before design work began, by work
      - minor
      - The sign (``frame_total[15]`` XOR the gain's sign) is formed in ``4m+14`` and added into the low partial product, which loads behind the slot-2 gate with the other products, as before the change.
      - ``collisions`` (gain writes of either sign in the cycles around ``4m+14``), ``limits`` (gain rounding ties)
-
+   * - E1
+     - The vector generator fills unknown-opcode words with random bits, and the ten bench runs of release 1.1 send 24 words of opcode 0x8 to tones, some of them active (``workload`` in vector cycle 814, tone 3, step field 0x8617662). A plain 0x8 step would move those tones' phases and fail every such run bit for bit. Every other spare opcode is used the same way.
+     - serious
+     - ``TONE_PHASE_STEP`` is opcode 0x8 with bits 51 to 28 zero. Any other 0x8 word stays unknown. Each of the 24 words has a nonzero field there.
+     - the ten runs of release 1.1 on the ECO design; ``phase_step`` (a 0x8 word with bit 37 set to an active tone)
+   * - E2
+     - The new phase of L3 is written back and read at L0 in the next cycle, and that path had about 100 ps of slack at quick synthesis. A second adder in the merged write-back costs about 200 ps and a late fourth operand at L3 about 150 ps.
+     - serious
+     - The step enters the L1 pre-add of phase plus frequency, outside the write-back path, and the word retires in that cycle.
+     - the targets script's ``writeback_*`` and ``preadd_*`` lines on release 1.1 and on the ECO layout
+   * - E3
+     - Release 1.1 uses 53.80% of the 24,270 um2 core against the targets script's 52 +-2 points, which leaves about 48 um2. A second adder a lane (about 83 um2) or a 28-bit step register a lane (about 41 um2 of scan flops) passes 54%.
+     - serious
+     - The ECO adds no register, and its cells, repair buffers included, stay within the room. The cells it replaces are removed.
+     - the targets script's ``utilization_pct`` on the ECO layout
+   * - E4
+     - A goal on a figure that the sign-off command does not measure, such as the slack of the new paths, cannot be judged, so the configuration would fail however well the ECO closes.
+     - minor
+     - ``cells_added``, which the frozen check reports, is a goal with a maximum. The new paths' slack is a line of the targets script.
+     - the ``goals`` check of the ECO configuration
+   * - E5
+     - Each DRC draw takes 56 of 276 windows weighted by logic cells, so the sparse windows where ECO cells land and rerouted nets cross are almost never drawn, and a rule to draw until every such window is covered has no end.
+     - minor
+     - The windows that hold an added cell or a rerouted net are listed, drawn with the seeds that earlier window lists show to reach them and ten new seeds, and any window still unreached is named as checked only by the router and the wire trace.
+     - the DRC record of the release run
+   * - S1
+     - The plan's carry-save row in front of the existing pre-add rests on slack that the routed release 1.1 does not have: its pre-add had 44.5 ps of setup slack at SS (``l0`` phase bit 0 to ``l1_base`` bit 27, about 750 ps through the adder), and the step arrives from the command unit's issue register through the decode about 250 ps after the ``l0`` flops. A full-adder row would miss by about 30 ps on the phase path and by about 280 ps on the step path. The decoded enable, which fans out to 28 gates a lane, arrives last.
+     - moderate
+     - Each lane's pre-add is rebuilt: a row of full adders on phase, frequency and gated step, and a Brent-Kung prefix adder, which replaces the old adder. The enable is decoded in three gate levels, with its last gate placed beside its lane. The routed slack of the pre-add and of the command registers is reported at every corner before and after the ECO.
+     - the targets script's ``preadd_*`` and ``command_*`` lines; the sign-off ``timing`` check of the ECO configuration
+   * - S2
+     - The specification still gave the phase update without the step, so a verifier working from it would expect the stepped sample to play no step.
+     - minor
+     - The L1 row, the phase update and the command unit's function carry the step.
+     - document change
+   * - S3
+     - The outcome row for two commands to one tone said that the second waits at least four cycles, but a ``TONE_FREQ`` behind a step retires two cycles after it.
+     - minor
+     - That row covers the tone commands only, and the step rows cover mixed pairs.
+     - ``phase_step``
+   * - S4
+     - The outcome rows gave fixed cycles that hold only when the second word is already waiting. With an empty buffer a load after a step writes four cycles later, and two samples play the step.
+     - minor
+     - The rows give the general rule (every sample read before the load's write plays the step) and mark the cycles as earliest.
+     - ``phase_step``

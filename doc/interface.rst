@@ -153,6 +153,9 @@ The opcode is in bits 63 to 60 and the tone, where one is addressed, in bits 59 
    * - 0x7
      - ``GAIN``
      - I gain in bits 15 to 0, Q gain in bits 31 to 16, each signed Q2.14
+   * - 0x8
+     - ``TONE_PHASE_STEP`` (release 1.2)
+     - step in bits 27 to 0, unsigned in the phase's format; bits 51 to 28 must be 0
    * - others
      - unknown
      - accepted and ignored
@@ -186,6 +189,12 @@ The next L0 read of tone ``t`` is in cycle ``y+1`` and uses the new values. The 
 
 ``ENV_POINT`` for point ``i`` waits until a cycle ``y >= x`` in which every tone's stored active bit is 0. In ``y`` all four SRAMs read word ``i >> 1``. In ``y+1`` all four write that word back, each from its own read data, with bits 31 to 0 (``i`` even) or 63 to 32 (``i`` odd) replaced by ``{E, F}``. The word retires in ``y+1``. No lane reads the SRAM in ``y`` or ``y+1``, because no tone is active and no pulse can start before the word retires.
 
+``TONE_PHASE_STEP`` for tone ``t`` waits for the tone's L1 cycle: the first cycle ``y >= x`` with ``(y - 1) mod 4 = t / 4``, in which stage L1 of lane ``t % 4`` holds the sample of tone ``t`` read at L0 in ``y-1``. In ``y`` the step is added to that sample's phase plus frequency, and the word retires in ``y``. The sample read in ``y-1`` is the first that plays the step, and the phase that it writes back in ``y+2`` is, modulo ``2**28``::
+
+    phase' = phase + frequency + step + (sext(F) << 8) + c1 * v + c2 * q
+
+Every later sample continues from the stepped phase. No other field changes, the pulse is not restarted, and an idle tone takes the step in the same way. A word with opcode 0x8 and any of bits 51 to 28 set is an unknown opcode.
+
 An unknown opcode retires in ``x`` and changes nothing.
 
 While a word waits, later words fill the buffer and ``cmd_ready`` falls once it holds two.
@@ -200,7 +209,7 @@ Outcomes where requests meet
      - Outcome
    * - command write to an entry whose sample is in flight
      - waits for the entry's write-back cycle; command fields replace the lane's values there, other fields keep the lane's update
-   * - two commands to one tone
+   * - two tone commands (``TONE_FREQ`` to ``PULSE_STOP``) to one tone
      - executed in order, each in its own write-back cycle, so the later one wins a field that both write; the second waits at least four cycles after the first
    * - ``PULSE_START`` on an active tone
      - restarts the pulse: position, end and active are replaced in the merged write, the lane's advance of that cycle is discarded
@@ -222,8 +231,20 @@ Outcomes where requests meet
      - each is a read and write of the whole word, so both points survive
    * - ``GAIN`` while samples are in the filters
      - frames already past the gain stage keep the old gain
-   * - unknown opcode
-     - accepted and ignored, one issue cycle
+   * - ``TONE_PHASE_STEP`` and ``PULSE_START`` with the phase-load flag, to one tone
+     - executed in order; every sample read before the load's write-back cycle plays the step, and none read after it does. With the second word waiting in the buffer: a load written in ``w`` and then a step take the step in ``w+2`` at the earliest, so the pulse's first sample (read in ``w+1``) plays the loaded phase plus the step; a step taken in ``y`` and then a load write in ``y+2`` at the earliest, so only the sample read in ``y-1`` plays the step
+   * - two ``TONE_PHASE_STEP`` words to one tone
+     - each is taken in its own L1 cycle, at least four cycles apart, and both steps add
+   * - ``TONE_PHASE_STEP`` and a tone command to one tone
+     - executed in order; the step is taken at L1 and a command write at L3, so the two can retire two cycles apart, and a new frequency applies from the first sample read after its write
+   * - ``TONE_PHASE_STEP`` words to the four tones of one lane
+     - each is taken in its own tone's L1 cycle; in slot order they can retire in four consecutive cycles
+   * - ``TONE_PHASE_STEP`` taken in the L1 cycle of a pulse's end-point sample
+     - the end-point sample plays the step, and the idle tone keeps it
+   * - ``TONE_PHASE_STEP`` behind ``ENV_POINT``
+     - waits with every later word until the point write retires, then takes its tone's next L1 cycle
+   * - ``TONE_PHASE_STEP`` with a step of 0, or with bits 51 to 28 not all 0
+     - no phase changes; the first retires in its L1 cycle, the second in its first issue cycle
    * - ``gate_valid`` low
      - the last sample with ``gate_valid`` high is held in every rebroadcast register
    * - reset in mid-traffic
@@ -248,7 +269,7 @@ DAC output
 Reset
 -----
 
-``rst_n`` may fall at any time, with or without the clock running. In the same instant ``cmd_ready``, ``dac_valid``, ``gate_active`` and ``gate_frame`` fall. No command word transfers while ``cmd_ready`` is low, so a word offered during reset is not taken. The region registers assert at the third rising edge after the fall (the fourth if the first is lost to metastability in the reset pipeline), and at the next edge every register of the block holds its reset value. Until then the block runs on, with the command link closed. An envelope write in progress either completes or is dropped as a whole, so every SRAM word keeps its old or its new value. The SRAM contents survive reset. Words in the buffer and the issue register are lost.
+``rst_n`` may fall at any time, with or without the clock running. In the same instant ``cmd_ready``, ``dac_valid``, ``gate_active`` and ``gate_frame`` fall. No command word transfers while ``cmd_ready`` is low, so a word offered during reset is not taken. The region registers assert at the third rising edge after the fall (the fourth if the first is lost to metastability in the reset pipeline), and at the next edge every register of the block holds its reset value. Until then the block runs on, with the command link closed. An envelope write in progress either completes or is dropped as a whole, so every SRAM word keeps its old or its new value. The SRAM contents survive reset. Words in the buffer and the issue register are lost. Reset clears every phase, so a phase step taken before it leaves no trace.
 
 ``rst_n`` must stay low for at least 8 rising edges of ``clk``. After ``rst_n`` rises, cycle 0 follows the fifth rising edge at which ``rst_n`` is sampled high. In cycle 0 every tone is idle with zero frequency, amplitude and Stark coefficients, the gains are 1.0, and the filters are empty. The outputs then follow the rules above: ``cmd_ready`` high from cycle 1, ``gate_frame`` from cycle 3, ``dac_valid`` from cycle 24, and ``gate_active`` low until a pulse's first sample reaches ``dac_data``.
 

@@ -96,7 +96,7 @@ Units
      - polyphase half-band filters with CSD coefficients, output saturation
    * - command unit
      - ``yd_cmd``
-     - skid buffer, decoder, context writes, envelope writes, gain registers
+     - skid buffer, decoder, context writes, envelope writes, gain registers, phase-step enables (release 1.2)
    * - wrappers
      - ``yd_clock_gate``, ``yd_reset_sync``, ``yd_env_ram``
      - the only places where kit cells and macros are instantiated
@@ -170,7 +170,7 @@ A tone's sample is read at L0 in cycle ``n`` and leaves the lane in the output r
    * - L0
      - 4:1 context read into the lane input register
    * - L1
-     - SRAM read of word ``position >> 1`` for an active tone whose point is not held (see Envelope SRAMs), gate-channel select from the lane's rebroadcast register, ``q = (v * v + 1024) >> 11``
+     - SRAM read of word ``position >> 1`` for an active tone whose point is not held (see Envelope SRAMs), gate-channel select from the lane's rebroadcast register, ``q = (v * v + 1024) >> 11``; phase plus frequency, plus the phase step where one is taken (release 1.2)
    * - L2
      - SRAM word out, half selected by ``position[0]``, or the held point, and zero for an inactive tone; held point of the slot updated; envelope offset added to phase plus frequency (pre-added at L1); ``c1 * v`` and ``c2 * q``
    * - L3
@@ -188,7 +188,9 @@ A tone's sample is read at L0 in cycle ``n`` and leaves the lane in the output r
 
 Phase update, at L3, modulo ``2**28``::
 
-    phase' = phase + frequency + (sext(F) << 8) + c1 * v + c2 * q
+    phase' = phase + frequency + step + (sext(F) << 8) + c1 * v + c2 * q
+
+``step`` is 0 except in release 1.2 for the sample at L1 in the cycle in which a ``TONE_PHASE_STEP`` word for its tone is taken in (interface description, Execution).
 
 ``F`` is signed 16-bit, ``c1`` and ``c2`` signed 11-bit, ``v`` signed 12-bit (Q1.11) and ``q`` unsigned 12-bit (0 to 2048). Each of the two Stark terms can move the tone by up to 2.07 MHz and the envelope offset by up to 8.3 MHz. An inactive tone's envelope word is zero, so its phase advances by frequency plus correction only and stays continuous between pulses.
 

@@ -169,12 +169,14 @@ if {!$routed} {
   note "parasitics placement estimate"
 } elseif {[file exists $spef]} {
   read_spef -corner slow $spef
+  read_spef -corner fast $spef
   note "parasitics $spef"
 } elseif {![catch {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $out/targets.spef
   read_spef -corner slow $out/targets.spef
+  read_spef -corner fast $out/targets.spef
 } message]} {
   note "parasitics extracted with $::platform_dir/rcx_patterns.rules"
 } else {
@@ -217,6 +219,38 @@ if {$slack ne "-"} {
 foreach lane {0 1 2 3} {
   set slack [worst_slack_to $sources [get_cells -quiet [format {g_lane[%d].u_lane.l0[*]_reg} $lane]]]
   target read_port_slack_lane${lane}_ps $slack >=[format %g $minimum_slack] [expr {$slack ne "-" && $slack >= $minimum_slack}]
+}
+
+# phase-step paths
+# setup at ss, hold at ss and ff, into the pre-add registers (rebuilt by the phase-step ECO),
+# the command registers (the ECO's new cones) and the context file's phase registers (the
+# write-back loop, which the ECO leaves alone). On release 1.1 these are the figures before.
+proc worst_to {pins scene delay} {
+  if {[llength $pins] == 0} {
+    return -
+  }
+  set paths [find_timing_paths -to $pins -path_delay $delay -scenes $scene]
+  if {[llength $paths] == 0} {
+    return -
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  if {![string is double -strict $slack]} {
+    return -
+  }
+  return [format %.1f $slack]
+}
+
+if {$routed} {
+  foreach {group pattern} {preadd g_lane*.u_lane.l1_base*_reg/D command u_cmd.*_reg/D
+      writeback u_context_rf.g_lane*.g_row*.phase*_reg/D} {
+    set pins [get_pins -quiet $pattern]
+    set slack [worst_to $pins slow max]
+    target ${group}_setup_ss_ps $slack >=0 [expr {$slack ne "-" && $slack >= 0}]
+    foreach scene {slow fast} tag {ss ff} {
+      set slack [worst_to $pins $scene min]
+      target ${group}_hold_${tag}_ps $slack >=0 [expr {$slack ne "-" && $slack >= 0}]
+    }
+  }
 }
 
 # verdict
