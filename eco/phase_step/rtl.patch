@@ -1,6 +1,6 @@
 diff -ru a/rtl/yaqui_dds.sv b/rtl/yaqui_dds.sv
---- a/rtl/yaqui_dds.sv	2026-12-26 10:14:26.763693647 +0000
-+++ b/rtl/yaqui_dds.sv	2026-12-26 10:14:31.622713924 +0000
+--- a/rtl/yaqui_dds.sv
++++ b/rtl/yaqui_dds.sv
 @@ -58,6 +58,8 @@
    logic [31:0]                 env_value;
    logic [15:0]                 gain_i;
@@ -25,14 +25,14 @@ diff -ru a/rtl/yaqui_dds.sv b/rtl/yaqui_dds.sv
        .slot       (slot),
        .scan_en    (scan_en),
        .ctx        (rd_data[lane]),
-+      .step_enable (step_enable[lane]),
-+      .step_value  (step_value),
++      .step_enable(step_enable[lane]),
++      .step_value (step_value),
        .wb_phase   (wb_phase[lane]),
        .wb_pos     (wb_pos[lane]),
        .wb_active  (wb_active[lane]),
 diff -ru a/rtl/yd_cmd.sv b/rtl/yd_cmd.sv
---- a/rtl/yd_cmd.sv	2026-12-26 10:14:26.763798293 +0000
-+++ b/rtl/yd_cmd.sv	2026-12-26 10:14:31.622347828 +0000
+--- a/rtl/yd_cmd.sv
++++ b/rtl/yd_cmd.sv
 @@ -20,7 +20,9 @@
    output logic [8:0]       env_point,
    output logic [31:0]      env_value,
@@ -52,7 +52,13 @@ diff -ru a/rtl/yd_cmd.sv b/rtl/yd_cmd.sv
  
    localparam logic [15:0] GAIN_ONE = 16'h4000;
  
-@@ -58,7 +61,9 @@
+@@ -53,12 +56,15 @@
+   logic        buffered;
+ 
+   word_t       issue;
++  logic [3:0]  next_opcode;
+   logic [3:0]  opcode;
+   logic        phase_load;
    logic        tone_command;
    logic        env_command;
    logic        gain_command;
@@ -62,7 +68,27 @@ diff -ru a/rtl/yd_cmd.sv b/rtl/yd_cmd.sv
    logic        retire;
    logic        env_read_q;
  
-@@ -119,6 +124,7 @@
+@@ -94,6 +100,10 @@
+     end
+   end
+ 
++  // A 0x8 word with a nonzero reserved field is unknown, and enters the issue register as
++  // opcode 0, so that the step decode reads the opcode alone.
++  assign next_opcode = entry[read_sel].opcode == OP_PHASE_STEP && entry[read_sel].fields[51:28] != '0 ? OP_NONE : entry[read_sel].opcode;
++
+   // An empty issue register holds opcode 0. Like any unknown opcode it
+   // retires in its first cycle, so the oldest buffered word moves up at once.
+   always_ff @(posedge clk) begin
+@@ -102,7 +112,7 @@
+       env_read_q <= 1'b0;
+     end else begin
+       if (retire) begin
+-        issue.opcode <= buffered ? entry[read_sel].opcode : OP_NONE;
++        issue.opcode <= buffered ? next_opcode : OP_NONE;
+         issue.tone   <= entry[read_sel].tone;
+         issue.fields <= entry[read_sel].fields;
+       end
+@@ -119,6 +129,7 @@
      tone_command = 1'b0;
      env_command  = 1'b0;
      gain_command = 1'b0;
@@ -70,16 +96,16 @@ diff -ru a/rtl/yd_cmd.sv b/rtl/yd_cmd.sv
      case (opcode)
        OP_TONE_FREQ: begin
          tone_command  = 1'b1;
-@@ -149,6 +155,8 @@
+@@ -149,6 +160,8 @@
          env_command = 1'b1;
        OP_GAIN:
          gain_command = 1'b1;
 +      OP_PHASE_STEP:
-+        step_command = issue.fields[51:28] == '0;
++        step_command = 1'b1;
        default: ;
      endcase
    end
-@@ -156,11 +164,14 @@
+@@ -156,11 +169,14 @@
    // Tone t sits at L3 of its lane in the cycle before its slot t/4 comes round.
    assign write_slot = slot + 2'd1 == issue.tone[3:2];
  
@@ -95,7 +121,7 @@ diff -ru a/rtl/yd_cmd.sv b/rtl/yd_cmd.sv
  
    // context write
    assign ctx_we   = tone_command & write_slot;
-@@ -176,6 +187,13 @@
+@@ -176,6 +192,13 @@
    assign ctx_value.stark_c2  = issue.fields[26:16];
    assign ctx_value.gate_chan = issue.fields[34:32];
  
@@ -110,8 +136,8 @@ diff -ru a/rtl/yd_cmd.sv b/rtl/yd_cmd.sv
    assign env_point = issue.fields[40:32];
    assign env_value = issue.fields[31:0];
 diff -ru a/rtl/yd_lane.sv b/rtl/yd_lane.sv
---- a/rtl/yd_lane.sv	2026-12-26 10:14:26.764059001 +0000
-+++ b/rtl/yd_lane.sv	2026-12-26 10:14:31.622555397 +0000
+--- a/rtl/yd_lane.sv
++++ b/rtl/yd_lane.sv
 @@ -6,6 +6,8 @@
    input  logic [1:0]  slot,
    input  logic        scan_en,
