@@ -37,6 +37,8 @@ run = mkdir -p $(BUILD)/logs && \
   ln -sf $$(basename $$log) $(BUILD)/logs/$(1).log && \
   { BUILD_DIR=$(BUILD) $(2) > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; }
 
+# the stages, hidden when the view rules run on the ECO's results
+ifeq ($(ECO_VIEWS),)
 $(RESULTS)/synth.v: $(BUILD)/synth.inputs
 	@$(call run,synth,RTL_FILES="$(RTL)" yosys -c flow/synth.tcl)
 	@$(call run,synth_units,$(OPENROAD) flow/synth_report.tcl)
@@ -52,6 +54,8 @@ $(RESULTS)/global_placed.odb: $(RESULTS)/floorplan.odb $(BUILD)/global_place.inp
 $(RESULTS)/placed.odb: $(RESULTS)/global_placed.odb $(BUILD)/place.inputs
 	@$(call run,place,$(OPENROAD) flow/place.tcl)
 	@cat $(BUILD)/reports/place_summary.txt
+
+endif
 
 early: $(RESULTS)/global_placed.odb
 	signoff run signoff/yaqui_dds.toml -j $(NUM_CORES) --early $(RESULTS)/global_placed.odb --out $(BUILD)/early
@@ -103,6 +107,7 @@ route: $(RESULTS)/routed.odb
 eco: $(RESULTS)/eco_swaps.tcl
 final: $(RESULTS)/final.gds
 
+ifeq ($(ECO_VIEWS),)
 $(RESULTS)/cts.odb: $(RESULTS)/placed.odb $(BUILD)/cts.inputs
 	@$(call run,cts,$(OPENROAD) flow/cts.tcl)
 	@cat $(BUILD)/reports/cts_corners.txt $(BUILD)/reports/cts_hold_buffers.txt
@@ -124,6 +129,7 @@ $(RESULTS)/final.odb: $(RESULTS)/routed.odb $(RESULTS)/eco_swaps.tcl $(BUILD)/fi
 
 $(RESULTS)/final.gds: $(RESULTS)/final.odb
 	@$(call run,gds,klayout -zz -rd results=$(abspath $(RESULTS)) -rd platform=$(FLOW_HOME)/platforms/asap7 -r flow/stream_gds.py)
+endif
 
 # hand-off views of the final layout, each timing view in a session of its own
 VIEWS := $(BUILD)/views
@@ -169,9 +175,9 @@ $(VIEWS)/yaqui_dds_%.lib: $(VIEW_WORK)/reference_%.txt $(VIEW_INPUTS) flow/const
 check-views: views
 	scripts/check_views.sh
 
-# every stage from this checkout to GDS and the views, the whole sign-off run and the
-# project's own scripts on the final layout
-signoff: views
+# every stage from this checkout to GDS and the views, release 1.1's and then the phase-step
+# ECO's, the whole sign-off run of each and the project's own scripts on each final layout
+signoff: views eco-views
 	scripts/signoff.sh
 
 # scan shift through every chain of the placed design
@@ -208,3 +214,52 @@ eco-check-generated: eco-copy
 	rm -rf $(ECO_COPY)/tests/cases
 	cd $(ECO_COPY) && python3 tests/gen_cases.py
 	diff -rq $(ECO_COPY)/tests/cases tests/cases
+
+# the patched RTL, synthesized alone: the reference of the ECO's equivalence check and the
+# source of the command unit's new cones
+ECO_BUILD := $(ECO_COPY)/flow
+ECO_RESULTS := $(ECO_BUILD)/results
+ECO_RTL := $(addprefix $(ECO_COPY)/,$(RTL))
+eco_run = mkdir -p $(ECO_BUILD)/logs && \
+  log=$(ECO_BUILD)/logs/$(1).$$(date +%Y%m%d-%H%M%S).log && \
+  echo "$(1): $$log" && \
+  ln -sf $$(basename $$log) $(ECO_BUILD)/logs/$(1).log && \
+  { BUILD_DIR=$(ECO_BUILD) $(2) > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; }
+
+INPUTS_eco_synth := $(FLOW_COMMON) flow/synth.tcl flow/synth_report.tcl flow/setup.tcl flow/units.tcl
+INPUTS_eco_stage := $(ROUTE_COMMON) flow/eco_phase_step.tcl flow/stream_gds.py
+
+$(ECO_BUILD)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: eco-synth eco-phase-step eco-views eco-check-views
+eco-synth: $(ECO_RESULTS)/synth.v
+eco-phase-step: $(ECO_RESULTS)/final.gds
+
+$(ECO_RESULTS)/synth.v: $(ECO_COPY)/copied $(ECO_BUILD)/eco_synth.inputs
+	@$(call eco_run,synth,RTL_FILES="$(ECO_RTL)" yosys -c flow/synth.tcl)
+	@$(call eco_run,synth_units,$(OPENROAD) flow/synth_report.tcl)
+
+# the edits: the command unit's changed cones, the step decode and the lanes' new pre-add
+$(ECO_RESULTS)/eco_edits.tcl: $(RESULTS)/final.v $(RESULTS)/final.def $(ECO_RESULTS)/synth.v flow/eco_phase_step.py
+	@mkdir -p $(ECO_BUILD)/reports
+	python3 flow/eco_phase_step.py $(RESULTS)/final.v $(RESULTS)/final.def $(ECO_RESULTS)/synth.v $@ \
+	  $(ECO_BUILD)/reports/eco_edits.txt
+
+$(ECO_RESULTS)/final.odb: $(RESULTS)/final.odb $(RESULTS)/final.spef $(ECO_RESULTS)/eco_edits.tcl \
+  $(ECO_BUILD)/eco_stage.inputs
+	@$(call eco_run,eco_phase_step,ECO_START=$(RESULTS) $(OPENROAD) flow/eco_phase_step.tcl)
+	@cat $(ECO_BUILD)/reports/eco_summary.txt $(ECO_BUILD)/reports/eco_paths_before.txt \
+	  $(ECO_BUILD)/reports/eco_paths_final.txt
+
+$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.odb
+	@$(call eco_run,gds,klayout -zz -rd results=$(abspath $(ECO_RESULTS)) -rd platform=$(FLOW_HOME)/platforms/asap7 -r flow/stream_gds.py)
+
+# the ECO's views come from the same rules, run on its results with the stages above hidden
+eco-views: $(ECO_RESULTS)/final.gds
+	$(MAKE) views BUILD=$(ECO_BUILD) ECO_VIEWS=1
+
+eco-check-views: eco-views
+	BUILD_DIR=$(ECO_BUILD) scripts/check_views.sh

@@ -1,5 +1,6 @@
 """Placement picture of a DEF, cells coloured by unit under the M8 and M9 straps of the grid
-(python3 scripts/layout_png.py DEF PNG [WIDTH])."""
+(python3 scripts/layout_png.py DEF PNG [WIDTH [START_DEF]]). Given the DEF that an ECO started
+from, the cells that are new, moved or resized are drawn black and the others paler."""
 
 import glob
 import os
@@ -80,6 +81,10 @@ def main():
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
     sizes = masters()
     units, die, cells, blockages, straps = parse(source)
+    start = None
+    if len(sys.argv) > 4:
+        start_units, _, start_cells, _, _ = parse(sys.argv[4])
+        start = {name: (master, x, y) for name, master, x, y, orient in start_cells}
     scale = width / (die[2] - die[0])
     height = int(round((die[3] - die[1]) * scale))
     image = np.full((height, width, 3), 255, dtype=np.uint8)
@@ -95,6 +100,7 @@ def main():
     for x0, y0, x1, y1 in blockages:
         paint(x0, y0, x1, y1, np.array((225, 225, 235), dtype=np.uint8))
     for name, master, x, y, orient in cells:
+        x_text, y_text = x, y
         w, h = sizes.get(master, (0.0, 0.0))
         if orient in ("E", "W", "FE", "FW"):
             w, h = h, w
@@ -105,6 +111,11 @@ def main():
             continue
         else:
             colour = next((c for p, c in patterns if p.search(name)), np.array(OTHER, dtype=np.uint8))
+            if start is not None:
+                if start.get(name) == (master, x_text, y_text):
+                    colour = (255 - (255 - colour) * 0.45).astype(np.uint8)
+                else:
+                    colour = np.array((0, 0, 0), dtype=np.uint8)
         paint(x, y, x + w, y + h, colour)
 
     # straps drawn see-through, so the cells under them stay visible
