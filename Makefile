@@ -227,6 +227,7 @@ eco_run = mkdir -p $(ECO_BUILD)/logs && \
   { BUILD_DIR=$(ECO_BUILD) $(2) > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; }
 
 INPUTS_eco_synth := $(FLOW_COMMON) flow/synth.tcl flow/synth_report.tcl flow/setup.tcl flow/units.tcl
+INPUTS_eco_edits := flow/eco_phase_step.py
 INPUTS_eco_stage := $(ROUTE_COMMON) flow/eco_phase_step.tcl flow/stream_gds.py
 
 $(ECO_BUILD)/%.inputs: FORCE
@@ -238,12 +239,15 @@ $(ECO_BUILD)/%.inputs: FORCE
 eco-synth: $(ECO_RESULTS)/synth.v
 eco-phase-step: $(ECO_RESULTS)/final.gds
 
+# the view rules below run again on the ECO's results, where these rules must not apply
+ifeq ($(ECO_VIEWS),)
 $(ECO_RESULTS)/synth.v: $(ECO_COPY)/copied $(ECO_BUILD)/eco_synth.inputs
 	@$(call eco_run,synth,RTL_FILES="$(ECO_RTL)" yosys -c flow/synth.tcl)
 	@$(call eco_run,synth_units,$(OPENROAD) flow/synth_report.tcl)
 
 # the edits: the command unit's changed cones, the step decode and the lanes' new pre-add
-$(ECO_RESULTS)/eco_edits.tcl: $(RESULTS)/final.v $(RESULTS)/final.def $(ECO_RESULTS)/synth.v flow/eco_phase_step.py
+$(ECO_RESULTS)/eco_edits.tcl: $(RESULTS)/final.v $(RESULTS)/final.def $(ECO_RESULTS)/synth.v \
+  $(ECO_BUILD)/eco_edits.inputs
 	@mkdir -p $(ECO_BUILD)/reports
 	python3 flow/eco_phase_step.py $(RESULTS)/final.v $(RESULTS)/final.def $(ECO_RESULTS)/synth.v $@ \
 	  $(ECO_BUILD)/reports/eco_edits.txt
@@ -256,6 +260,7 @@ $(ECO_RESULTS)/final.odb: $(RESULTS)/final.odb $(RESULTS)/final.spef $(ECO_RESUL
 
 $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.odb
 	@$(call eco_run,gds,klayout -zz -rd results=$(abspath $(ECO_RESULTS)) -rd platform=$(FLOW_HOME)/platforms/asap7 -r flow/stream_gds.py)
+endif
 
 # the ECO's views come from the same rules, run on its results with the stages above hidden
 eco-views: $(ECO_RESULTS)/final.gds

@@ -496,6 +496,35 @@ RTL freeze
 
 The RTL was frozen at commit c6f1867 for release 1.0. Release 1.1 changes it for power in commit 7b7d1de (the held envelope point, the gated SRAM clocks and the registers that load only in their own cycle), with the figures that motivated it in that commit and the review in rows P1 to P5 of the review table. At the frozen RTL the layout and logic checks of ``signoff`` that were run on the clock-tree database of run r05 (structure, equivalence, crossings, and the netlist against the RTL) passed, and coverage is 100% of lines and branches. After the freeze an RTL change needs a reason from a report, a review finding or a failing test, and that reason is written in its commit.
 
+Phase-step ECO
+--------------
+
+Release 1.2 adds ``TONE_PHASE_STEP`` to release 1.1 as an ECO on its final layout. The RTL, model, generator and flow scripts of release 1.1 are not edited, so ``make`` still builds release 1.1's database. The changes to the RTL, the model and the vector generator are patches in ``eco/phase_step/``, which ``make eco-copy`` applies to a copy under ``build/eco/phase_step/``. The patched RTL is synthesized alone (``make eco-synth``), and that netlist is the reference of the ECO's equivalence check.
+
+In the patched RTL the command unit decodes the step from the issue register, with no new register. A 0x8 word whose bits 51 to 28 are not all 0 enters the issue register as opcode 0, so the decode reads the 4-bit opcode alone. The enable of lane ``k`` is high when the opcode is 0x8, ``tone[3:2]`` equals ``slot - 1`` and ``tone[1:0]`` equals ``k``, and the word retires in that cycle. The lane adds ``step_value`` (the issue register's bits 27 to 0), gated by its enable, into the L1 pre-add of phase plus frequency.
+
+``flow/eco_phase_step.py`` writes the netlist edits from release 1.1's final netlist and the patched synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Built from
+   * - command unit
+     - 251 added, 201 removed
+     - the fan-in cones of the 64 registers that read the retire condition (the issue register, the buffer's read pointer and count, and ``ready_q``), copied from the patched synthesis; each cone input joins the branch of its buffer tree that fed the old cones
+   * - step decode
+     - 11
+     - hand-built in three gate levels from the issue register's outputs and the slot counter, one ``AND5`` enable for each lane, with the slot term ``slot - 1`` formed from the counter so that the tone bits pass one gate
+   * - pre-add of each lane
+     - 202 added, 180 to 188 removed
+     - four enable buffers, 28 gating cells, a row of 28 full adders on phase, frequency and gated step, and a Brent-Kung prefix adder, in SLVT, in place of the old adder
+
+The full adders take all three inputs inverted (the ``l0`` flops' QN outputs and the NAND-gated step), so their inverting outputs give the true sum and carry. The old pre-add cannot take a carry-save row in front of it: in run r13 it had 44.5 ps of setup slack at SS (750 ps through the adder), and the step reaches the lane about 250 ps after the ``l0`` flops. The new adder takes the phase and frequency early and the gated step last.
+
+``flow/eco_phase_step.tcl`` applies the edits to the final database of release 1.1 (``build/flow/results/final.odb``), places the new cells in free sites with every old cell locked, and repairs slew and setup on placement parasitics with pin swaps, gate cloning and buffer removal turned off, so that every old cell keeps its connections. Hold is not repaired there. The nets whose pins changed are routed again globally, and the detailed router then routes the whole block again, since it keeps no old routing. Fill, the database, the netlist and one extraction follow, then the GDS and the hand-off views by the same rules as release 1.1's.
+
 Sign-off names
 --------------
 

@@ -2,7 +2,7 @@
 """Netlist edits of the phase-step ECO on release 1.1's final layout.
 
 usage: flow/eco_phase_step.py FINAL_NETLIST FINAL_DEF PATCHED_SYNTH EDITS_TCL REPORT
-       flow/eco_phase_step.py --frozen CONFIG EDITS_TCL   (the removed cells into CONFIG's [frozen] list)
+       flow/eco_phase_step.py --frozen CONFIG EDITS_TCL MOVED   (removed and moved cells into CONFIG's [frozen] list)
 """
 
 import collections
@@ -206,7 +206,7 @@ def build_decode(final, edits):
     def gate(master, inputs, name=None):
         count[0] += 1
         label = name or f"{count[0]}"
-        out = edits.net(prefix + label)
+        out = edits.net(prefix + label + "_Y")
         pins = dict(zip("ABCDE", inputs))
         pins["Y"] = out
         edits.cell(prefix + label, master, pins)
@@ -260,7 +260,7 @@ def step_bit_nets(final):
     return trees
 
 
-def build_lane(final, edits, locations, lane, enable, step_trees, style):
+def build_lane(final, edits, locations, lane, enable, step_trees, style, old_cells):
     unit = f"g_lane\\[{lane}\\].u_lane."
 
     def flop(index):
@@ -368,12 +368,20 @@ def build_lane(final, edits, locations, lane, enable, step_trees, style):
             raise SystemExit(f"eco: prefix position {t} ends at {spans[t]}")
 
     # sum bits
-    outputs = [sums[0], propagate[1]]
+    totals = [sums[0], propagate[1]]
     for bit in range(2, BITS):
         (total,) = gate("sum", "XOR2x2_ASAP7_75t_SL", {"A": propagate[bit], "B": group_g[spans[bit - 2]]})
-        outputs.append(total)
+        totals.append(total)
+
+    # the registers' synchronous reset, from the branch of the lane's reset tree that fed the old adder
+    if f"{unit}rst" not in final.driver:
+        raise SystemExit(f"eco: no reset net {unit}rst")
+    tree = buffer_tree(final, f"{unit}rst")
+    reset = max(tree, key=lambda net: (sum(1 for cell, pin in final.loads.get(net, []) if cell in old_cells), net))
+    (running,) = gate("reset", "INVx2_ASAP7_75t_SL", {"A": reset})
     for bit in range(BITS):
-        edits.rewire(f"{unit}l1_base\\[{bit}\\]_reg", "D", outputs[bit])
+        (cleared,) = gate("clear", "AND2x2_ASAP7_75t_SL", {"A": totals[bit], "B": running})
+        edits.rewire(f"{unit}l1_base\\[{bit}\\]_reg", "D", cleared)
     return count
 
 
@@ -447,28 +455,34 @@ def place(final, edits, locations, removed):
                         ys.append(xy[1])
             if xs:
                 position[cell] = (sum(xs) / len(xs), sum(ys) / len(ys))
-        # a gating cell drives one full-adder input and sits on it
-        for cell in edits.added:
+        # a gating cell drives one full-adder input and sits on it, and a reset gate sits on
+        # the register that it drives
+        for cell, (master, pins) in edits.added.items():
             if ".step_gate_" in cell:
                 position[cell] = position[cell.replace(".step_gate_", ".step_csa_")]
+            elif ".step_clear_" in cell:
+                registers = [other for other in by_net[pins["Y"]] if other in fixed]
+                position[cell] = fixed[registers[0]]
     return position
 
 
-def write_frozen(config, edits_tcl):
+def write_frozen(config, edits_tcl, moved):
     names = [line.split(None, 1)[1].strip()[1:-1] for line in open(edits_tcl) if line.startswith("eco_remove ")]
+    names += [line.strip() for line in open(moved) if line.strip()]
     text = open(config).read()
-    begin = "# begin removed cells (written by flow/eco_phase_step.py)\n"
-    end = "# end removed cells\n"
+    begin = "# begin removed and moved cells (written by flow/eco_phase_step.py --frozen)\n"
+    end = "# end removed and moved cells\n"
     head, rest = text.split(begin)
     tail = rest.split(end)[1]
-    rows = "".join(f'  "{name}",\n' for name in names)
+    # the check prints names without the database's escapes
+    rows = "".join(f'  "{name.replace(chr(92), "")}",\n' for name in names)
     open(config, "w").write(head + begin + rows + end + tail)
-    print(f"{len(names)} removed cells written into {config}")
+    print(f"{len(names)} removed or moved cells written into {config}")
 
 
 def main():
     if sys.argv[1] == "--frozen":
-        write_frozen(sys.argv[2], sys.argv[3])
+        write_frozen(sys.argv[2], sys.argv[3], sys.argv[4])
         return
     final_netlist, final_def, patched_synth, edits_tcl, report_path = sys.argv[1:6]
     style = sys.argv[6] if len(sys.argv) > 6 else "brent-kung"
@@ -481,12 +495,25 @@ def main():
     copy_command_cones(final, patched, edits, report)
     enables = build_decode(final, edits)
     trees = step_bit_nets(final)
+
+    # the old pre-adds: what the lanes' registers read before the edits
     for lane in range(LANES):
-        count = build_lane(final, edits, locations, lane, enables[lane], trees, style)
+        for bit in range(BITS):
+            edits.rewire(f"g_lane\\[{lane}\\].u_lane.l1_base\\[{bit}\\]_reg", "D", None)
+    old_cells = sweep(final, edits)
+    edits.rewired = [rewire for rewire in edits.rewired if rewire[2] is not None]
+
+    for lane in range(LANES):
+        count = build_lane(final, edits, locations, lane, enables[lane], trees, style, old_cells)
         report.append(f"lane {lane}: " + ", ".join(f"{kind} {n}" for kind, n in sorted(count.items())))
 
     removed = sweep(final, edits)
     position = place(final, edits, locations, removed)
+
+    # a written netlist holds cells and nets in one name space
+    clashes = (set(edits.added) & (final.nets() | edits.nets)) | (edits.nets & set(final.cells))
+    if clashes:
+        raise SystemExit(f"eco: {len(clashes)} names used for a cell and a net, such as {sorted(clashes)[0]}")
 
     with open(edits_tcl, "w") as out:
         out.write("# generated by flow/eco_phase_step.py\n")

@@ -50,8 +50,10 @@ foreach {layer adjustment} $route_adjustments {
 set_placement_padding -global -left $cell_padding -right $cell_padding
 remove_fillers
 set original {}
+set locations {}
 foreach inst [$block getInsts] {
   dict set original [$inst getName] [$inst getPlacementStatus]
+  dict set locations [$inst getName] [$inst getLocation]
 }
 global_route -start_incremental
 
@@ -216,6 +218,16 @@ set report [open $out/reports/eco_resized.txt w]
 puts $report "old cells sized by repair: [llength $resized]"
 foreach name $resized {
   puts $report "$name [dict get $masters $name] [[[$block findInst $name] getMaster] getName]"
+}
+close $report
+
+# old cells that legalization moved, for the frozen check's list
+set report [open $out/reports/eco_moved.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $locations $name] && [$inst getLocation] ne [dict get $locations $name]} {
+    puts $report $name
+  }
 }
 close $report
 check_placement -verbose

@@ -53,6 +53,8 @@ def read(path):
 
 
 def points(routing, units):
+    # a patch (RECT) is given relative to the point before it
+    routing = re.sub(r"RECT \( [^)]*\)", "", routing)
     for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)", routing):
         if x != "*" and y != "*":
             yield int(x) / units, int(y) / units

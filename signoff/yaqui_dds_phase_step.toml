@@ -1,6 +1,10 @@
 include = "signoff/yaqui_dds.limits.toml"
 design = "eco/phase_step/design.json"
 
+# The ECO's netlist keeps release 1.1's structure while the reference is a new synthesis of the
+# patched RTL, so the L1 square registers take longer to prove than in release 1.1's own check.
+patience = 4
+
 # the layout that the layout and timing checks read; "-D results=..." points them at
 # another results folder while working
 [vars]
@@ -34,22 +38,972 @@ reason = "scan flops and chains are inserted by the flow after synthesis; the RT
 figure = "power_mw"
 max = 50.2
 
-# The edits add 1,097 cells (the command unit's new cones, the step decode and four pre-adds),
-# and repair adds its buffers on top.
+# The edits add 1,186 cells (the command unit's new cones, the step decode and four pre-adds)
+# and repair about 20 buffers; the room left in the core bounds the rest.
 [[goal]]
 figure = "cells_added"
-max = 1400
+max = 1300
 
 # Release 1.2 is release 1.1's final layout changed by flow/eco_phase_step.tcl. Only the cells
-# that the ECO removes and the fill around the new cells may differ from the start.
+# that the ECO removes, and any old cell that its repair sized and legalization moved, may differ
+# from the start.
 [frozen]
 start = "build/flow/results/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the old pre-add of each lane and the command unit's old cones behind the retire condition are removed, and fill is placed again around the new cells"
+reason = "the old pre-add of each lane and the command unit's old cones behind the retire condition are removed, since the new pre-add and the copied cones replace them"
 except = [
-  "FILLER_*",
-# begin removed cells (written by flow/eco_phase_step.py)
-# end removed cells
+# begin removed and moved cells (written by flow/eco_phase_step.py --frozen)
+  "g_lane[0].u_lane.cell_10731",
+  "g_lane[0].u_lane.cell_10732",
+  "g_lane[0].u_lane.cell_10733",
+  "g_lane[0].u_lane.cell_10734",
+  "g_lane[0].u_lane.cell_10735",
+  "g_lane[0].u_lane.cell_10736",
+  "g_lane[0].u_lane.cell_7244",
+  "g_lane[0].u_lane.cell_7245",
+  "g_lane[0].u_lane.cell_7246",
+  "g_lane[0].u_lane.cell_7247",
+  "g_lane[0].u_lane.cell_7248",
+  "g_lane[0].u_lane.cell_7249",
+  "g_lane[0].u_lane.cell_7250",
+  "g_lane[0].u_lane.cell_7251",
+  "g_lane[0].u_lane.cell_7252",
+  "g_lane[0].u_lane.cell_7253",
+  "g_lane[0].u_lane.cell_7254",
+  "g_lane[0].u_lane.cell_7255",
+  "g_lane[0].u_lane.cell_7256",
+  "g_lane[0].u_lane.cell_7257",
+  "g_lane[0].u_lane.cell_7258",
+  "g_lane[0].u_lane.cell_7259",
+  "g_lane[0].u_lane.cell_7260",
+  "g_lane[0].u_lane.cell_7261",
+  "g_lane[0].u_lane.cell_7262",
+  "g_lane[0].u_lane.cell_7263",
+  "g_lane[0].u_lane.cell_7264",
+  "g_lane[0].u_lane.cell_7265",
+  "g_lane[0].u_lane.cell_7266",
+  "g_lane[0].u_lane.cell_7267",
+  "g_lane[0].u_lane.cell_7268",
+  "g_lane[0].u_lane.cell_7269",
+  "g_lane[0].u_lane.cell_7270",
+  "g_lane[0].u_lane.cell_7271",
+  "g_lane[0].u_lane.cell_7272",
+  "g_lane[0].u_lane.cell_7273",
+  "g_lane[0].u_lane.cell_7274",
+  "g_lane[0].u_lane.cell_7275",
+  "g_lane[0].u_lane.cell_7276",
+  "g_lane[0].u_lane.cell_7277",
+  "g_lane[0].u_lane.cell_7278",
+  "g_lane[0].u_lane.cell_7279",
+  "g_lane[0].u_lane.cell_7280",
+  "g_lane[0].u_lane.cell_7281",
+  "g_lane[0].u_lane.cell_7282",
+  "g_lane[0].u_lane.cell_7283",
+  "g_lane[0].u_lane.cell_7284",
+  "g_lane[0].u_lane.cell_7285",
+  "g_lane[0].u_lane.cell_7286",
+  "g_lane[0].u_lane.cell_7287",
+  "g_lane[0].u_lane.cell_7288",
+  "g_lane[0].u_lane.cell_7289",
+  "g_lane[0].u_lane.cell_7290",
+  "g_lane[0].u_lane.cell_7291",
+  "g_lane[0].u_lane.cell_7292",
+  "g_lane[0].u_lane.cell_7293",
+  "g_lane[0].u_lane.cell_7294",
+  "g_lane[0].u_lane.cell_7295",
+  "g_lane[0].u_lane.cell_7296",
+  "g_lane[0].u_lane.cell_7297",
+  "g_lane[0].u_lane.cell_7298",
+  "g_lane[0].u_lane.cell_7299",
+  "g_lane[0].u_lane.cell_7300",
+  "g_lane[0].u_lane.cell_7301",
+  "g_lane[0].u_lane.cell_7302",
+  "g_lane[0].u_lane.cell_7303",
+  "g_lane[0].u_lane.cell_7304",
+  "g_lane[0].u_lane.cell_7305",
+  "g_lane[0].u_lane.cell_7306",
+  "g_lane[0].u_lane.cell_7307",
+  "g_lane[0].u_lane.cell_7308",
+  "g_lane[0].u_lane.cell_7309",
+  "g_lane[0].u_lane.cell_7310",
+  "g_lane[0].u_lane.cell_7311",
+  "g_lane[0].u_lane.cell_7312",
+  "g_lane[0].u_lane.cell_7313",
+  "g_lane[0].u_lane.cell_7314",
+  "g_lane[0].u_lane.cell_7315",
+  "g_lane[0].u_lane.cell_7316",
+  "g_lane[0].u_lane.cell_7317",
+  "g_lane[0].u_lane.cell_7318",
+  "g_lane[0].u_lane.cell_7319",
+  "g_lane[0].u_lane.cell_7320",
+  "g_lane[0].u_lane.cell_7321",
+  "g_lane[0].u_lane.cell_7322",
+  "g_lane[0].u_lane.cell_7323",
+  "g_lane[0].u_lane.cell_7324",
+  "g_lane[0].u_lane.cell_7325",
+  "g_lane[0].u_lane.cell_7326",
+  "g_lane[0].u_lane.cell_7327",
+  "g_lane[0].u_lane.cell_7328",
+  "g_lane[0].u_lane.cell_7329",
+  "g_lane[0].u_lane.cell_7330",
+  "g_lane[0].u_lane.cell_7331",
+  "g_lane[0].u_lane.cell_7332",
+  "g_lane[0].u_lane.cell_7333",
+  "g_lane[0].u_lane.cell_7334",
+  "g_lane[0].u_lane.cell_7335",
+  "g_lane[0].u_lane.cell_7336",
+  "g_lane[0].u_lane.cell_7337",
+  "g_lane[0].u_lane.cell_7338",
+  "g_lane[0].u_lane.cell_7339",
+  "g_lane[0].u_lane.cell_7340",
+  "g_lane[0].u_lane.cell_7341",
+  "g_lane[0].u_lane.cell_7342",
+  "g_lane[0].u_lane.cell_7343",
+  "g_lane[0].u_lane.cell_7344",
+  "g_lane[0].u_lane.cell_7346",
+  "g_lane[0].u_lane.cell_7347",
+  "g_lane[0].u_lane.cell_7348",
+  "g_lane[0].u_lane.cell_7349",
+  "g_lane[0].u_lane.cell_7350",
+  "g_lane[0].u_lane.cell_7351",
+  "g_lane[0].u_lane.cell_7352",
+  "g_lane[0].u_lane.cell_7353",
+  "g_lane[0].u_lane.cell_7354",
+  "g_lane[0].u_lane.cell_7355",
+  "g_lane[0].u_lane.cell_7357",
+  "g_lane[0].u_lane.cell_7358",
+  "g_lane[0].u_lane.cell_7359",
+  "g_lane[0].u_lane.cell_7361",
+  "g_lane[0].u_lane.cell_7362",
+  "g_lane[0].u_lane.cell_7363",
+  "g_lane[0].u_lane.cell_7364",
+  "g_lane[0].u_lane.cell_7365",
+  "g_lane[0].u_lane.cell_7366",
+  "g_lane[0].u_lane.cell_7367",
+  "g_lane[0].u_lane.cell_7368",
+  "g_lane[0].u_lane.cell_7369",
+  "g_lane[0].u_lane.cell_7370",
+  "g_lane[0].u_lane.cell_7371",
+  "g_lane[0].u_lane.cell_7372",
+  "g_lane[0].u_lane.cell_7373",
+  "g_lane[0].u_lane.cell_7374",
+  "g_lane[0].u_lane.cell_7375",
+  "g_lane[0].u_lane.cell_7376",
+  "g_lane[0].u_lane.cell_7377",
+  "g_lane[0].u_lane.cell_7378",
+  "g_lane[0].u_lane.cell_7379",
+  "g_lane[0].u_lane.cell_7380",
+  "g_lane[0].u_lane.cell_7381",
+  "g_lane[0].u_lane.cell_7382",
+  "g_lane[0].u_lane.cell_7383",
+  "g_lane[0].u_lane.cell_7384",
+  "g_lane[0].u_lane.cell_7385",
+  "g_lane[0].u_lane.cell_7386",
+  "g_lane[0].u_lane.cell_7387",
+  "g_lane[0].u_lane.cell_7388",
+  "g_lane[0].u_lane.cell_7389",
+  "g_lane[0].u_lane.cell_7390",
+  "g_lane[0].u_lane.cell_7391",
+  "g_lane[0].u_lane.cell_7392",
+  "g_lane[0].u_lane.cell_7393",
+  "g_lane[0].u_lane.cell_7394",
+  "g_lane[0].u_lane.cell_7395",
+  "g_lane[0].u_lane.cell_7396",
+  "g_lane[0].u_lane.cell_7397",
+  "g_lane[0].u_lane.cell_7398",
+  "g_lane[0].u_lane.cell_7399",
+  "g_lane[0].u_lane.cell_7400",
+  "g_lane[0].u_lane.cell_7401",
+  "g_lane[0].u_lane.cell_7402",
+  "g_lane[0].u_lane.cell_7403",
+  "g_lane[0].u_lane.cell_7404",
+  "g_lane[0].u_lane.cell_7405",
+  "g_lane[0].u_lane.cell_7406",
+  "g_lane[0].u_lane.cell_7407",
+  "g_lane[0].u_lane.cell_7408",
+  "g_lane[0].u_lane.cell_7409",
+  "g_lane[0].u_lane.cell_7410",
+  "g_lane[0].u_lane.cell_7411",
+  "g_lane[0].u_lane.cell_7412",
+  "g_lane[0].u_lane.cell_7413",
+  "g_lane[0].u_lane.cell_7414",
+  "g_lane[0].u_lane.cell_7415",
+  "g_lane[0].u_lane.cell_7416",
+  "g_lane[0].u_lane.cell_7418",
+  "g_lane[0].u_lane.cell_7419",
+  "g_lane[0].u_lane.cell_7420",
+  "g_lane[0].u_lane.cell_7421",
+  "g_lane[1].u_lane.cell_10709",
+  "g_lane[1].u_lane.cell_10710",
+  "g_lane[1].u_lane.cell_10711",
+  "g_lane[1].u_lane.cell_10712",
+  "g_lane[1].u_lane.cell_10713",
+  "g_lane[1].u_lane.cell_7231",
+  "g_lane[1].u_lane.cell_7232",
+  "g_lane[1].u_lane.cell_7233",
+  "g_lane[1].u_lane.cell_7234",
+  "g_lane[1].u_lane.cell_7235",
+  "g_lane[1].u_lane.cell_7236",
+  "g_lane[1].u_lane.cell_7237",
+  "g_lane[1].u_lane.cell_7238",
+  "g_lane[1].u_lane.cell_7239",
+  "g_lane[1].u_lane.cell_7240",
+  "g_lane[1].u_lane.cell_7241",
+  "g_lane[1].u_lane.cell_7242",
+  "g_lane[1].u_lane.cell_7243",
+  "g_lane[1].u_lane.cell_7244",
+  "g_lane[1].u_lane.cell_7245",
+  "g_lane[1].u_lane.cell_7246",
+  "g_lane[1].u_lane.cell_7247",
+  "g_lane[1].u_lane.cell_7248",
+  "g_lane[1].u_lane.cell_7249",
+  "g_lane[1].u_lane.cell_7250",
+  "g_lane[1].u_lane.cell_7251",
+  "g_lane[1].u_lane.cell_7252",
+  "g_lane[1].u_lane.cell_7253",
+  "g_lane[1].u_lane.cell_7254",
+  "g_lane[1].u_lane.cell_7255",
+  "g_lane[1].u_lane.cell_7256",
+  "g_lane[1].u_lane.cell_7257",
+  "g_lane[1].u_lane.cell_7258",
+  "g_lane[1].u_lane.cell_7259",
+  "g_lane[1].u_lane.cell_7260",
+  "g_lane[1].u_lane.cell_7261",
+  "g_lane[1].u_lane.cell_7262",
+  "g_lane[1].u_lane.cell_7263",
+  "g_lane[1].u_lane.cell_7264",
+  "g_lane[1].u_lane.cell_7265",
+  "g_lane[1].u_lane.cell_7266",
+  "g_lane[1].u_lane.cell_7267",
+  "g_lane[1].u_lane.cell_7268",
+  "g_lane[1].u_lane.cell_7269",
+  "g_lane[1].u_lane.cell_7270",
+  "g_lane[1].u_lane.cell_7271",
+  "g_lane[1].u_lane.cell_7272",
+  "g_lane[1].u_lane.cell_7273",
+  "g_lane[1].u_lane.cell_7274",
+  "g_lane[1].u_lane.cell_7275",
+  "g_lane[1].u_lane.cell_7276",
+  "g_lane[1].u_lane.cell_7277",
+  "g_lane[1].u_lane.cell_7278",
+  "g_lane[1].u_lane.cell_7279",
+  "g_lane[1].u_lane.cell_7280",
+  "g_lane[1].u_lane.cell_7281",
+  "g_lane[1].u_lane.cell_7282",
+  "g_lane[1].u_lane.cell_7283",
+  "g_lane[1].u_lane.cell_7284",
+  "g_lane[1].u_lane.cell_7285",
+  "g_lane[1].u_lane.cell_7286",
+  "g_lane[1].u_lane.cell_7287",
+  "g_lane[1].u_lane.cell_7288",
+  "g_lane[1].u_lane.cell_7289",
+  "g_lane[1].u_lane.cell_7290",
+  "g_lane[1].u_lane.cell_7291",
+  "g_lane[1].u_lane.cell_7292",
+  "g_lane[1].u_lane.cell_7293",
+  "g_lane[1].u_lane.cell_7294",
+  "g_lane[1].u_lane.cell_7295",
+  "g_lane[1].u_lane.cell_7296",
+  "g_lane[1].u_lane.cell_7297",
+  "g_lane[1].u_lane.cell_7298",
+  "g_lane[1].u_lane.cell_7299",
+  "g_lane[1].u_lane.cell_7300",
+  "g_lane[1].u_lane.cell_7301",
+  "g_lane[1].u_lane.cell_7302",
+  "g_lane[1].u_lane.cell_7303",
+  "g_lane[1].u_lane.cell_7304",
+  "g_lane[1].u_lane.cell_7306",
+  "g_lane[1].u_lane.cell_7307",
+  "g_lane[1].u_lane.cell_7308",
+  "g_lane[1].u_lane.cell_7309",
+  "g_lane[1].u_lane.cell_7310",
+  "g_lane[1].u_lane.cell_7311",
+  "g_lane[1].u_lane.cell_7312",
+  "g_lane[1].u_lane.cell_7313",
+  "g_lane[1].u_lane.cell_7314",
+  "g_lane[1].u_lane.cell_7315",
+  "g_lane[1].u_lane.cell_7316",
+  "g_lane[1].u_lane.cell_7317",
+  "g_lane[1].u_lane.cell_7318",
+  "g_lane[1].u_lane.cell_7319",
+  "g_lane[1].u_lane.cell_7320",
+  "g_lane[1].u_lane.cell_7321",
+  "g_lane[1].u_lane.cell_7322",
+  "g_lane[1].u_lane.cell_7323",
+  "g_lane[1].u_lane.cell_7324",
+  "g_lane[1].u_lane.cell_7325",
+  "g_lane[1].u_lane.cell_7326",
+  "g_lane[1].u_lane.cell_7327",
+  "g_lane[1].u_lane.cell_7328",
+  "g_lane[1].u_lane.cell_7329",
+  "g_lane[1].u_lane.cell_7330",
+  "g_lane[1].u_lane.cell_7331",
+  "g_lane[1].u_lane.cell_7332",
+  "g_lane[1].u_lane.cell_7333",
+  "g_lane[1].u_lane.cell_7334",
+  "g_lane[1].u_lane.cell_7335",
+  "g_lane[1].u_lane.cell_7336",
+  "g_lane[1].u_lane.cell_7337",
+  "g_lane[1].u_lane.cell_7338",
+  "g_lane[1].u_lane.cell_7339",
+  "g_lane[1].u_lane.cell_7340",
+  "g_lane[1].u_lane.cell_7341",
+  "g_lane[1].u_lane.cell_7342",
+  "g_lane[1].u_lane.cell_7343",
+  "g_lane[1].u_lane.cell_7344",
+  "g_lane[1].u_lane.cell_7345",
+  "g_lane[1].u_lane.cell_7346",
+  "g_lane[1].u_lane.cell_7347",
+  "g_lane[1].u_lane.cell_7348",
+  "g_lane[1].u_lane.cell_7349",
+  "g_lane[1].u_lane.cell_7350",
+  "g_lane[1].u_lane.cell_7351",
+  "g_lane[1].u_lane.cell_7352",
+  "g_lane[1].u_lane.cell_7353",
+  "g_lane[1].u_lane.cell_7354",
+  "g_lane[1].u_lane.cell_7355",
+  "g_lane[1].u_lane.cell_7356",
+  "g_lane[1].u_lane.cell_7357",
+  "g_lane[1].u_lane.cell_7358",
+  "g_lane[1].u_lane.cell_7359",
+  "g_lane[1].u_lane.cell_7360",
+  "g_lane[1].u_lane.cell_7361",
+  "g_lane[1].u_lane.cell_7362",
+  "g_lane[1].u_lane.cell_7363",
+  "g_lane[1].u_lane.cell_7364",
+  "g_lane[1].u_lane.cell_7365",
+  "g_lane[1].u_lane.cell_7366",
+  "g_lane[1].u_lane.cell_7367",
+  "g_lane[1].u_lane.cell_7368",
+  "g_lane[1].u_lane.cell_7369",
+  "g_lane[1].u_lane.cell_7370",
+  "g_lane[1].u_lane.cell_7371",
+  "g_lane[1].u_lane.cell_7372",
+  "g_lane[1].u_lane.cell_7373",
+  "g_lane[1].u_lane.cell_7374",
+  "g_lane[1].u_lane.cell_7375",
+  "g_lane[1].u_lane.cell_7376",
+  "g_lane[1].u_lane.cell_7377",
+  "g_lane[1].u_lane.cell_7378",
+  "g_lane[1].u_lane.cell_7379",
+  "g_lane[1].u_lane.cell_7380",
+  "g_lane[1].u_lane.cell_7381",
+  "g_lane[1].u_lane.cell_7382",
+  "g_lane[1].u_lane.cell_7383",
+  "g_lane[1].u_lane.cell_7384",
+  "g_lane[1].u_lane.cell_7385",
+  "g_lane[1].u_lane.cell_7386",
+  "g_lane[1].u_lane.cell_7387",
+  "g_lane[1].u_lane.cell_7388",
+  "g_lane[1].u_lane.cell_7389",
+  "g_lane[1].u_lane.cell_7390",
+  "g_lane[1].u_lane.cell_7391",
+  "g_lane[1].u_lane.cell_7392",
+  "g_lane[1].u_lane.cell_7393",
+  "g_lane[1].u_lane.cell_7394",
+  "g_lane[1].u_lane.cell_7395",
+  "g_lane[1].u_lane.cell_7396",
+  "g_lane[1].u_lane.cell_7397",
+  "g_lane[1].u_lane.cell_7398",
+  "g_lane[1].u_lane.cell_7399",
+  "g_lane[1].u_lane.cell_7400",
+  "g_lane[1].u_lane.cell_7401",
+  "g_lane[1].u_lane.cell_7402",
+  "g_lane[1].u_lane.cell_7403",
+  "g_lane[1].u_lane.cell_7404",
+  "g_lane[1].u_lane.cell_7405",
+  "g_lane[1].u_lane.cell_7406",
+  "g_lane[1].u_lane.cell_7407",
+  "g_lane[1].u_lane.cell_7408",
+  "g_lane[1].u_lane.cell_7409",
+  "g_lane[1].u_lane.cell_7410",
+  "g_lane[1].u_lane.cell_7412",
+  "g_lane[1].u_lane.cell_7413",
+  "g_lane[1].u_lane.cell_7414",
+  "g_lane[1].u_lane.cell_7415",
+  "g_lane[2].u_lane.cell_10709",
+  "g_lane[2].u_lane.cell_10710",
+  "g_lane[2].u_lane.cell_10711",
+  "g_lane[2].u_lane.cell_10712",
+  "g_lane[2].u_lane.cell_10713",
+  "g_lane[2].u_lane.cell_7231",
+  "g_lane[2].u_lane.cell_7232",
+  "g_lane[2].u_lane.cell_7233",
+  "g_lane[2].u_lane.cell_7234",
+  "g_lane[2].u_lane.cell_7235",
+  "g_lane[2].u_lane.cell_7236",
+  "g_lane[2].u_lane.cell_7237",
+  "g_lane[2].u_lane.cell_7238",
+  "g_lane[2].u_lane.cell_7239",
+  "g_lane[2].u_lane.cell_7240",
+  "g_lane[2].u_lane.cell_7241",
+  "g_lane[2].u_lane.cell_7242",
+  "g_lane[2].u_lane.cell_7243",
+  "g_lane[2].u_lane.cell_7244",
+  "g_lane[2].u_lane.cell_7245",
+  "g_lane[2].u_lane.cell_7246",
+  "g_lane[2].u_lane.cell_7247",
+  "g_lane[2].u_lane.cell_7248",
+  "g_lane[2].u_lane.cell_7249",
+  "g_lane[2].u_lane.cell_7250",
+  "g_lane[2].u_lane.cell_7251",
+  "g_lane[2].u_lane.cell_7252",
+  "g_lane[2].u_lane.cell_7253",
+  "g_lane[2].u_lane.cell_7254",
+  "g_lane[2].u_lane.cell_7255",
+  "g_lane[2].u_lane.cell_7256",
+  "g_lane[2].u_lane.cell_7257",
+  "g_lane[2].u_lane.cell_7258",
+  "g_lane[2].u_lane.cell_7259",
+  "g_lane[2].u_lane.cell_7260",
+  "g_lane[2].u_lane.cell_7261",
+  "g_lane[2].u_lane.cell_7262",
+  "g_lane[2].u_lane.cell_7263",
+  "g_lane[2].u_lane.cell_7264",
+  "g_lane[2].u_lane.cell_7265",
+  "g_lane[2].u_lane.cell_7266",
+  "g_lane[2].u_lane.cell_7267",
+  "g_lane[2].u_lane.cell_7268",
+  "g_lane[2].u_lane.cell_7269",
+  "g_lane[2].u_lane.cell_7270",
+  "g_lane[2].u_lane.cell_7271",
+  "g_lane[2].u_lane.cell_7272",
+  "g_lane[2].u_lane.cell_7273",
+  "g_lane[2].u_lane.cell_7274",
+  "g_lane[2].u_lane.cell_7275",
+  "g_lane[2].u_lane.cell_7276",
+  "g_lane[2].u_lane.cell_7277",
+  "g_lane[2].u_lane.cell_7278",
+  "g_lane[2].u_lane.cell_7279",
+  "g_lane[2].u_lane.cell_7280",
+  "g_lane[2].u_lane.cell_7281",
+  "g_lane[2].u_lane.cell_7282",
+  "g_lane[2].u_lane.cell_7283",
+  "g_lane[2].u_lane.cell_7284",
+  "g_lane[2].u_lane.cell_7285",
+  "g_lane[2].u_lane.cell_7286",
+  "g_lane[2].u_lane.cell_7287",
+  "g_lane[2].u_lane.cell_7288",
+  "g_lane[2].u_lane.cell_7289",
+  "g_lane[2].u_lane.cell_7290",
+  "g_lane[2].u_lane.cell_7291",
+  "g_lane[2].u_lane.cell_7292",
+  "g_lane[2].u_lane.cell_7293",
+  "g_lane[2].u_lane.cell_7294",
+  "g_lane[2].u_lane.cell_7295",
+  "g_lane[2].u_lane.cell_7296",
+  "g_lane[2].u_lane.cell_7297",
+  "g_lane[2].u_lane.cell_7298",
+  "g_lane[2].u_lane.cell_7299",
+  "g_lane[2].u_lane.cell_7300",
+  "g_lane[2].u_lane.cell_7301",
+  "g_lane[2].u_lane.cell_7302",
+  "g_lane[2].u_lane.cell_7303",
+  "g_lane[2].u_lane.cell_7304",
+  "g_lane[2].u_lane.cell_7306",
+  "g_lane[2].u_lane.cell_7307",
+  "g_lane[2].u_lane.cell_7308",
+  "g_lane[2].u_lane.cell_7309",
+  "g_lane[2].u_lane.cell_7310",
+  "g_lane[2].u_lane.cell_7311",
+  "g_lane[2].u_lane.cell_7312",
+  "g_lane[2].u_lane.cell_7313",
+  "g_lane[2].u_lane.cell_7314",
+  "g_lane[2].u_lane.cell_7315",
+  "g_lane[2].u_lane.cell_7316",
+  "g_lane[2].u_lane.cell_7317",
+  "g_lane[2].u_lane.cell_7318",
+  "g_lane[2].u_lane.cell_7319",
+  "g_lane[2].u_lane.cell_7320",
+  "g_lane[2].u_lane.cell_7321",
+  "g_lane[2].u_lane.cell_7322",
+  "g_lane[2].u_lane.cell_7323",
+  "g_lane[2].u_lane.cell_7324",
+  "g_lane[2].u_lane.cell_7325",
+  "g_lane[2].u_lane.cell_7326",
+  "g_lane[2].u_lane.cell_7327",
+  "g_lane[2].u_lane.cell_7328",
+  "g_lane[2].u_lane.cell_7329",
+  "g_lane[2].u_lane.cell_7330",
+  "g_lane[2].u_lane.cell_7331",
+  "g_lane[2].u_lane.cell_7332",
+  "g_lane[2].u_lane.cell_7333",
+  "g_lane[2].u_lane.cell_7334",
+  "g_lane[2].u_lane.cell_7335",
+  "g_lane[2].u_lane.cell_7336",
+  "g_lane[2].u_lane.cell_7337",
+  "g_lane[2].u_lane.cell_7338",
+  "g_lane[2].u_lane.cell_7339",
+  "g_lane[2].u_lane.cell_7340",
+  "g_lane[2].u_lane.cell_7341",
+  "g_lane[2].u_lane.cell_7342",
+  "g_lane[2].u_lane.cell_7343",
+  "g_lane[2].u_lane.cell_7344",
+  "g_lane[2].u_lane.cell_7345",
+  "g_lane[2].u_lane.cell_7346",
+  "g_lane[2].u_lane.cell_7347",
+  "g_lane[2].u_lane.cell_7348",
+  "g_lane[2].u_lane.cell_7349",
+  "g_lane[2].u_lane.cell_7350",
+  "g_lane[2].u_lane.cell_7351",
+  "g_lane[2].u_lane.cell_7352",
+  "g_lane[2].u_lane.cell_7353",
+  "g_lane[2].u_lane.cell_7354",
+  "g_lane[2].u_lane.cell_7355",
+  "g_lane[2].u_lane.cell_7356",
+  "g_lane[2].u_lane.cell_7357",
+  "g_lane[2].u_lane.cell_7358",
+  "g_lane[2].u_lane.cell_7359",
+  "g_lane[2].u_lane.cell_7360",
+  "g_lane[2].u_lane.cell_7361",
+  "g_lane[2].u_lane.cell_7362",
+  "g_lane[2].u_lane.cell_7363",
+  "g_lane[2].u_lane.cell_7364",
+  "g_lane[2].u_lane.cell_7365",
+  "g_lane[2].u_lane.cell_7366",
+  "g_lane[2].u_lane.cell_7367",
+  "g_lane[2].u_lane.cell_7368",
+  "g_lane[2].u_lane.cell_7369",
+  "g_lane[2].u_lane.cell_7370",
+  "g_lane[2].u_lane.cell_7371",
+  "g_lane[2].u_lane.cell_7372",
+  "g_lane[2].u_lane.cell_7373",
+  "g_lane[2].u_lane.cell_7374",
+  "g_lane[2].u_lane.cell_7375",
+  "g_lane[2].u_lane.cell_7376",
+  "g_lane[2].u_lane.cell_7377",
+  "g_lane[2].u_lane.cell_7378",
+  "g_lane[2].u_lane.cell_7379",
+  "g_lane[2].u_lane.cell_7380",
+  "g_lane[2].u_lane.cell_7381",
+  "g_lane[2].u_lane.cell_7382",
+  "g_lane[2].u_lane.cell_7383",
+  "g_lane[2].u_lane.cell_7384",
+  "g_lane[2].u_lane.cell_7385",
+  "g_lane[2].u_lane.cell_7386",
+  "g_lane[2].u_lane.cell_7387",
+  "g_lane[2].u_lane.cell_7388",
+  "g_lane[2].u_lane.cell_7389",
+  "g_lane[2].u_lane.cell_7390",
+  "g_lane[2].u_lane.cell_7391",
+  "g_lane[2].u_lane.cell_7392",
+  "g_lane[2].u_lane.cell_7393",
+  "g_lane[2].u_lane.cell_7394",
+  "g_lane[2].u_lane.cell_7395",
+  "g_lane[2].u_lane.cell_7396",
+  "g_lane[2].u_lane.cell_7397",
+  "g_lane[2].u_lane.cell_7398",
+  "g_lane[2].u_lane.cell_7399",
+  "g_lane[2].u_lane.cell_7400",
+  "g_lane[2].u_lane.cell_7401",
+  "g_lane[2].u_lane.cell_7402",
+  "g_lane[2].u_lane.cell_7403",
+  "g_lane[2].u_lane.cell_7404",
+  "g_lane[2].u_lane.cell_7405",
+  "g_lane[2].u_lane.cell_7406",
+  "g_lane[2].u_lane.cell_7407",
+  "g_lane[2].u_lane.cell_7408",
+  "g_lane[2].u_lane.cell_7409",
+  "g_lane[2].u_lane.cell_7410",
+  "g_lane[2].u_lane.cell_7412",
+  "g_lane[2].u_lane.cell_7413",
+  "g_lane[2].u_lane.cell_7414",
+  "g_lane[2].u_lane.cell_7415",
+  "g_lane[3].u_lane.cell_10709",
+  "g_lane[3].u_lane.cell_10710",
+  "g_lane[3].u_lane.cell_10711",
+  "g_lane[3].u_lane.cell_10712",
+  "g_lane[3].u_lane.cell_10713",
+  "g_lane[3].u_lane.cell_7231",
+  "g_lane[3].u_lane.cell_7232",
+  "g_lane[3].u_lane.cell_7233",
+  "g_lane[3].u_lane.cell_7234",
+  "g_lane[3].u_lane.cell_7235",
+  "g_lane[3].u_lane.cell_7236",
+  "g_lane[3].u_lane.cell_7237",
+  "g_lane[3].u_lane.cell_7238",
+  "g_lane[3].u_lane.cell_7239",
+  "g_lane[3].u_lane.cell_7240",
+  "g_lane[3].u_lane.cell_7241",
+  "g_lane[3].u_lane.cell_7242",
+  "g_lane[3].u_lane.cell_7243",
+  "g_lane[3].u_lane.cell_7244",
+  "g_lane[3].u_lane.cell_7245",
+  "g_lane[3].u_lane.cell_7246",
+  "g_lane[3].u_lane.cell_7247",
+  "g_lane[3].u_lane.cell_7248",
+  "g_lane[3].u_lane.cell_7249",
+  "g_lane[3].u_lane.cell_7250",
+  "g_lane[3].u_lane.cell_7251",
+  "g_lane[3].u_lane.cell_7252",
+  "g_lane[3].u_lane.cell_7253",
+  "g_lane[3].u_lane.cell_7254",
+  "g_lane[3].u_lane.cell_7255",
+  "g_lane[3].u_lane.cell_7256",
+  "g_lane[3].u_lane.cell_7257",
+  "g_lane[3].u_lane.cell_7258",
+  "g_lane[3].u_lane.cell_7259",
+  "g_lane[3].u_lane.cell_7260",
+  "g_lane[3].u_lane.cell_7261",
+  "g_lane[3].u_lane.cell_7262",
+  "g_lane[3].u_lane.cell_7263",
+  "g_lane[3].u_lane.cell_7264",
+  "g_lane[3].u_lane.cell_7265",
+  "g_lane[3].u_lane.cell_7266",
+  "g_lane[3].u_lane.cell_7267",
+  "g_lane[3].u_lane.cell_7268",
+  "g_lane[3].u_lane.cell_7269",
+  "g_lane[3].u_lane.cell_7270",
+  "g_lane[3].u_lane.cell_7271",
+  "g_lane[3].u_lane.cell_7272",
+  "g_lane[3].u_lane.cell_7273",
+  "g_lane[3].u_lane.cell_7274",
+  "g_lane[3].u_lane.cell_7275",
+  "g_lane[3].u_lane.cell_7276",
+  "g_lane[3].u_lane.cell_7277",
+  "g_lane[3].u_lane.cell_7278",
+  "g_lane[3].u_lane.cell_7279",
+  "g_lane[3].u_lane.cell_7280",
+  "g_lane[3].u_lane.cell_7281",
+  "g_lane[3].u_lane.cell_7282",
+  "g_lane[3].u_lane.cell_7283",
+  "g_lane[3].u_lane.cell_7284",
+  "g_lane[3].u_lane.cell_7285",
+  "g_lane[3].u_lane.cell_7286",
+  "g_lane[3].u_lane.cell_7287",
+  "g_lane[3].u_lane.cell_7288",
+  "g_lane[3].u_lane.cell_7289",
+  "g_lane[3].u_lane.cell_7290",
+  "g_lane[3].u_lane.cell_7291",
+  "g_lane[3].u_lane.cell_7292",
+  "g_lane[3].u_lane.cell_7293",
+  "g_lane[3].u_lane.cell_7294",
+  "g_lane[3].u_lane.cell_7295",
+  "g_lane[3].u_lane.cell_7296",
+  "g_lane[3].u_lane.cell_7297",
+  "g_lane[3].u_lane.cell_7298",
+  "g_lane[3].u_lane.cell_7299",
+  "g_lane[3].u_lane.cell_7300",
+  "g_lane[3].u_lane.cell_7301",
+  "g_lane[3].u_lane.cell_7302",
+  "g_lane[3].u_lane.cell_7303",
+  "g_lane[3].u_lane.cell_7304",
+  "g_lane[3].u_lane.cell_7306",
+  "g_lane[3].u_lane.cell_7307",
+  "g_lane[3].u_lane.cell_7308",
+  "g_lane[3].u_lane.cell_7309",
+  "g_lane[3].u_lane.cell_7310",
+  "g_lane[3].u_lane.cell_7311",
+  "g_lane[3].u_lane.cell_7312",
+  "g_lane[3].u_lane.cell_7313",
+  "g_lane[3].u_lane.cell_7314",
+  "g_lane[3].u_lane.cell_7315",
+  "g_lane[3].u_lane.cell_7316",
+  "g_lane[3].u_lane.cell_7317",
+  "g_lane[3].u_lane.cell_7318",
+  "g_lane[3].u_lane.cell_7319",
+  "g_lane[3].u_lane.cell_7320",
+  "g_lane[3].u_lane.cell_7321",
+  "g_lane[3].u_lane.cell_7322",
+  "g_lane[3].u_lane.cell_7323",
+  "g_lane[3].u_lane.cell_7324",
+  "g_lane[3].u_lane.cell_7325",
+  "g_lane[3].u_lane.cell_7326",
+  "g_lane[3].u_lane.cell_7327",
+  "g_lane[3].u_lane.cell_7328",
+  "g_lane[3].u_lane.cell_7329",
+  "g_lane[3].u_lane.cell_7330",
+  "g_lane[3].u_lane.cell_7331",
+  "g_lane[3].u_lane.cell_7332",
+  "g_lane[3].u_lane.cell_7333",
+  "g_lane[3].u_lane.cell_7334",
+  "g_lane[3].u_lane.cell_7335",
+  "g_lane[3].u_lane.cell_7336",
+  "g_lane[3].u_lane.cell_7337",
+  "g_lane[3].u_lane.cell_7338",
+  "g_lane[3].u_lane.cell_7339",
+  "g_lane[3].u_lane.cell_7340",
+  "g_lane[3].u_lane.cell_7341",
+  "g_lane[3].u_lane.cell_7342",
+  "g_lane[3].u_lane.cell_7343",
+  "g_lane[3].u_lane.cell_7344",
+  "g_lane[3].u_lane.cell_7345",
+  "g_lane[3].u_lane.cell_7346",
+  "g_lane[3].u_lane.cell_7347",
+  "g_lane[3].u_lane.cell_7348",
+  "g_lane[3].u_lane.cell_7349",
+  "g_lane[3].u_lane.cell_7350",
+  "g_lane[3].u_lane.cell_7351",
+  "g_lane[3].u_lane.cell_7352",
+  "g_lane[3].u_lane.cell_7353",
+  "g_lane[3].u_lane.cell_7354",
+  "g_lane[3].u_lane.cell_7355",
+  "g_lane[3].u_lane.cell_7356",
+  "g_lane[3].u_lane.cell_7357",
+  "g_lane[3].u_lane.cell_7358",
+  "g_lane[3].u_lane.cell_7359",
+  "g_lane[3].u_lane.cell_7360",
+  "g_lane[3].u_lane.cell_7361",
+  "g_lane[3].u_lane.cell_7362",
+  "g_lane[3].u_lane.cell_7363",
+  "g_lane[3].u_lane.cell_7364",
+  "g_lane[3].u_lane.cell_7365",
+  "g_lane[3].u_lane.cell_7366",
+  "g_lane[3].u_lane.cell_7367",
+  "g_lane[3].u_lane.cell_7368",
+  "g_lane[3].u_lane.cell_7369",
+  "g_lane[3].u_lane.cell_7370",
+  "g_lane[3].u_lane.cell_7371",
+  "g_lane[3].u_lane.cell_7372",
+  "g_lane[3].u_lane.cell_7373",
+  "g_lane[3].u_lane.cell_7374",
+  "g_lane[3].u_lane.cell_7375",
+  "g_lane[3].u_lane.cell_7376",
+  "g_lane[3].u_lane.cell_7377",
+  "g_lane[3].u_lane.cell_7378",
+  "g_lane[3].u_lane.cell_7379",
+  "g_lane[3].u_lane.cell_7380",
+  "g_lane[3].u_lane.cell_7381",
+  "g_lane[3].u_lane.cell_7382",
+  "g_lane[3].u_lane.cell_7383",
+  "g_lane[3].u_lane.cell_7384",
+  "g_lane[3].u_lane.cell_7385",
+  "g_lane[3].u_lane.cell_7386",
+  "g_lane[3].u_lane.cell_7387",
+  "g_lane[3].u_lane.cell_7388",
+  "g_lane[3].u_lane.cell_7389",
+  "g_lane[3].u_lane.cell_7390",
+  "g_lane[3].u_lane.cell_7391",
+  "g_lane[3].u_lane.cell_7392",
+  "g_lane[3].u_lane.cell_7393",
+  "g_lane[3].u_lane.cell_7394",
+  "g_lane[3].u_lane.cell_7395",
+  "g_lane[3].u_lane.cell_7396",
+  "g_lane[3].u_lane.cell_7397",
+  "g_lane[3].u_lane.cell_7398",
+  "g_lane[3].u_lane.cell_7399",
+  "g_lane[3].u_lane.cell_7400",
+  "g_lane[3].u_lane.cell_7401",
+  "g_lane[3].u_lane.cell_7402",
+  "g_lane[3].u_lane.cell_7403",
+  "g_lane[3].u_lane.cell_7404",
+  "g_lane[3].u_lane.cell_7405",
+  "g_lane[3].u_lane.cell_7406",
+  "g_lane[3].u_lane.cell_7407",
+  "g_lane[3].u_lane.cell_7408",
+  "g_lane[3].u_lane.cell_7409",
+  "g_lane[3].u_lane.cell_7410",
+  "g_lane[3].u_lane.cell_7412",
+  "g_lane[3].u_lane.cell_7413",
+  "g_lane[3].u_lane.cell_7414",
+  "g_lane[3].u_lane.cell_7415",
+  "place3355",
+  "place3356",
+  "place3845",
+  "place3846",
+  "place5317",
+  "u_cmd.cell_103",
+  "u_cmd.cell_107",
+  "u_cmd.cell_109",
+  "u_cmd.cell_112",
+  "u_cmd.cell_113",
+  "u_cmd.cell_116",
+  "u_cmd.cell_123",
+  "u_cmd.cell_124",
+  "u_cmd.cell_125",
+  "u_cmd.cell_127",
+  "u_cmd.cell_128",
+  "u_cmd.cell_129",
+  "u_cmd.cell_130",
+  "u_cmd.cell_131",
+  "u_cmd.cell_132",
+  "u_cmd.cell_133",
+  "u_cmd.cell_134",
+  "u_cmd.cell_135",
+  "u_cmd.cell_136",
+  "u_cmd.cell_137",
+  "u_cmd.cell_138",
+  "u_cmd.cell_139",
+  "u_cmd.cell_140",
+  "u_cmd.cell_141",
+  "u_cmd.cell_143",
+  "u_cmd.cell_144",
+  "u_cmd.cell_145",
+  "u_cmd.cell_147",
+  "u_cmd.cell_148",
+  "u_cmd.cell_152",
+  "u_cmd.cell_153",
+  "u_cmd.cell_154",
+  "u_cmd.cell_155",
+  "u_cmd.cell_157",
+  "u_cmd.cell_158",
+  "u_cmd.cell_159",
+  "u_cmd.cell_160",
+  "u_cmd.cell_161",
+  "u_cmd.cell_162",
+  "u_cmd.cell_164",
+  "u_cmd.cell_165",
+  "u_cmd.cell_166",
+  "u_cmd.cell_167",
+  "u_cmd.cell_168",
+  "u_cmd.cell_169",
+  "u_cmd.cell_170",
+  "u_cmd.cell_171",
+  "u_cmd.cell_172",
+  "u_cmd.cell_173",
+  "u_cmd.cell_174",
+  "u_cmd.cell_175",
+  "u_cmd.cell_176",
+  "u_cmd.cell_177",
+  "u_cmd.cell_178",
+  "u_cmd.cell_180",
+  "u_cmd.cell_181",
+  "u_cmd.cell_182",
+  "u_cmd.cell_186",
+  "u_cmd.cell_187",
+  "u_cmd.cell_189",
+  "u_cmd.cell_190",
+  "u_cmd.cell_191",
+  "u_cmd.cell_192",
+  "u_cmd.cell_193",
+  "u_cmd.cell_194",
+  "u_cmd.cell_195",
+  "u_cmd.cell_196",
+  "u_cmd.cell_197",
+  "u_cmd.cell_198",
+  "u_cmd.cell_199",
+  "u_cmd.cell_200",
+  "u_cmd.cell_204",
+  "u_cmd.cell_205",
+  "u_cmd.cell_206",
+  "u_cmd.cell_207",
+  "u_cmd.cell_208",
+  "u_cmd.cell_537",
+  "u_cmd.cell_538",
+  "u_cmd.cell_540",
+  "u_cmd.cell_541",
+  "u_cmd.cell_542",
+  "u_cmd.cell_543",
+  "u_cmd.cell_545",
+  "u_cmd.cell_546",
+  "u_cmd.cell_547",
+  "u_cmd.cell_548",
+  "u_cmd.cell_549",
+  "u_cmd.cell_550",
+  "u_cmd.cell_552",
+  "u_cmd.cell_553",
+  "u_cmd.cell_554",
+  "u_cmd.cell_555",
+  "u_cmd.cell_556",
+  "u_cmd.cell_557",
+  "u_cmd.cell_558",
+  "u_cmd.cell_559",
+  "u_cmd.cell_560",
+  "u_cmd.cell_561",
+  "u_cmd.cell_562",
+  "u_cmd.cell_563",
+  "u_cmd.cell_564",
+  "u_cmd.cell_565",
+  "u_cmd.cell_566",
+  "u_cmd.cell_568",
+  "u_cmd.cell_569",
+  "u_cmd.cell_570",
+  "u_cmd.cell_572",
+  "u_cmd.cell_573",
+  "u_cmd.cell_575",
+  "u_cmd.cell_576",
+  "u_cmd.cell_577",
+  "u_cmd.cell_578",
+  "u_cmd.cell_580",
+  "u_cmd.cell_581",
+  "u_cmd.cell_582",
+  "u_cmd.cell_583",
+  "u_cmd.cell_584",
+  "u_cmd.cell_585",
+  "u_cmd.cell_587",
+  "u_cmd.cell_588",
+  "u_cmd.cell_589",
+  "u_cmd.cell_590",
+  "u_cmd.cell_591",
+  "u_cmd.cell_592",
+  "u_cmd.cell_593",
+  "u_cmd.cell_594",
+  "u_cmd.cell_595",
+  "u_cmd.cell_596",
+  "u_cmd.cell_597",
+  "u_cmd.cell_598",
+  "u_cmd.cell_599",
+  "u_cmd.cell_600",
+  "u_cmd.cell_601",
+  "u_cmd.cell_609",
+  "u_cmd.cell_610",
+  "u_cmd.cell_611",
+  "u_cmd.cell_615",
+  "u_cmd.cell_616",
+  "u_cmd.cell_618",
+  "u_cmd.cell_619",
+  "u_cmd.cell_620",
+  "u_cmd.cell_621",
+  "u_cmd.cell_623",
+  "u_cmd.cell_624",
+  "u_cmd.cell_625",
+  "u_cmd.cell_626",
+  "u_cmd.cell_627",
+  "u_cmd.cell_628",
+  "u_cmd.cell_630",
+  "u_cmd.cell_631",
+  "u_cmd.cell_632",
+  "u_cmd.cell_633",
+  "u_cmd.cell_634",
+  "u_cmd.cell_635",
+  "u_cmd.cell_636",
+  "u_cmd.cell_637",
+  "u_cmd.cell_638",
+  "u_cmd.cell_639",
+  "u_cmd.cell_640",
+  "u_cmd.cell_641",
+  "u_cmd.cell_642",
+  "u_cmd.cell_643",
+  "u_cmd.cell_644",
+  "u_cmd.cell_645",
+  "u_cmd.cell_646",
+  "u_cmd.cell_647",
+  "u_cmd.cell_648",
+  "u_cmd.cell_649",
+  "u_cmd.cell_651",
+  "u_cmd.cell_652",
+  "u_cmd.cell_653",
+  "u_cmd.cell_654",
+  "u_cmd.cell_681",
+  "u_cmd.cell_682",
+  "u_cmd.cell_683",
+  "u_cmd.cell_715",
+  "u_cmd.cell_716",
+  "u_cmd.cell_717",
+  "u_cmd.cell_718",
+  "u_cmd.cell_719",
+  "u_cmd.cell_720",
+  "u_cmd.cell_721",
+  "u_cmd.cell_722",
+  "u_cmd.cell_723",
+  "u_cmd.cell_724",
+  "u_cmd.cell_725",
+  "u_cmd.cell_726",
+  "u_cmd.cell_727",
+  "u_cmd.cell_728",
+  "u_cmd.cell_729",
+  "u_cmd.cell_730",
+  "u_cmd.cell_731",
+  "u_cmd.cell_732",
+  "u_cmd.cell_733",
+  "u_cmd.cell_734",
+  "u_cmd.cell_735",
+  "u_cmd.cell_738",
+  "u_cmd.cell_756",
+  "u_cmd.cell_757",
+  "u_cmd.cell_758",
+  "u_cmd.cell_97",
+# end removed and moved cells
 ]
 
 [power]
