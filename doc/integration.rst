@@ -64,6 +64,8 @@ Use
 
 The envelope SRAMs are not reset and hold unknown data after power-up, so the sequencer must write every envelope point that a pulse will play (``ENV_POINT``) before the first pulse. A reset keeps the SRAM contents and clears every tone, so after a reset the tones must be configured again. The gate-pulse generator should hold the gate voltage that a driven qubit sees while the tone's ``gate_active`` flag is high, because the flag covers every output sample that the tone's drive reaches, filter tail included.
 
+Release 1.2 adds ``TONE_PHASE_STEP`` (opcode 0x8, bits 51 to 28 zero), which adds a step to a tone's phase without restarting its pulse, on an active or an idle tone. It serves Z rotations done as frame changes: the sequencer sends the rotation angle as a step in the phase's own 28-bit format, and every later sample of the tone plays in the new frame, Stark correction included. The interface description gives the cycle in which the step is taken and its outcome beside other commands. A 0x8 word with any of bits 51 to 28 set is still ignored, so command streams written for release 1.1 behave as before if they keep that field nonzero or send no 0x8 word.
+
 The flags are timed against ``dac_data`` in clock cycles, as the specification defines them (Drive-active flags and frame marker):
 
 .. list-table::
@@ -89,6 +91,9 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its grid has M1 and M2 rails
 
 Hand-off views
 --------------
+
+Release 1.2's views come from the ECO's final layout by the same rules, under ``build/eco/phase_step/flow/views``. Its abstract (``yaqui_dds.lef``) is byte for byte that of release 1.1, so a top level placed with release 1.1 needs no change of floorplan, pins or power connection. The GDS, netlist, SPEF and the timing models change. The two SDC views change only in the budgets' reference register, which is the register nearest the mean clock arrival and moved from one context-file register to another with the ECO's routing.
+
 
 ``make views`` writes the views under ``build/flow/views`` from the final layout. Each timing view is written in an OpenROAD session that has loaded one corner only, because with several corners loaded a fast model takes the slow corner's delays.
 

@@ -96,7 +96,7 @@ These checks are the project's own. Each was seen to fail on a bad input.
      - a netlist with the SI pins of two flops in different chains swapped (chains 3 and 4 fail), and one with a flop's SE moved to ``cmd_valid`` (chain 4 fails)
    * - ``scripts/targets.sh``
      - utilization within 2 points of 52%, the 2:1 outline, the SLVT share at most 32%, the context file's placed area and its worst read-port slack, and on a routed database the worst setup slack at SS and hold slack at SS and FF into the pre-add, command and context-phase registers (the paths that the phase-step ECO rebuilds or must leave alone)
-     - DEF copies with five rows removed (aspect 2.025), 2,000 extra buffers (utilization 54.6%), 16,000 cells turned SLVT (35.3%), the context file renamed (its figures unmeasurable)
+     - DEF copies with five rows removed (aspect 2.025), 2,000 extra buffers (utilization 54.6%), 16,000 cells turned SLVT (35.3%), the context file renamed (its figures unmeasurable); the ECO's final database of trial r14 t9 with the SLVT cells of the four pre-adds swapped to LVT (pre-add setup -19.9 ps at SS)
    * - ``scripts/check_power_sources.sh``
      - the feed points listed as ``power.sources`` in ``signoff/yaqui_dds.toml`` are the strap ends of the built grid, on the floorplan (CI) or on the final database
      - a floorplan drawn with run r06's M9 straps (4.32 um at 10.8 um): every listed M9 point differs and the check fails
@@ -168,7 +168,7 @@ Sign-off run
 Not run
 -------
 
-The sign-off runs of each release (``make signoff`` from a fresh clone, then ``signoff run --release`` on the same build) ran every check of ``signoff``, and four had nothing to judge: ``frozen`` (the configuration freezes nothing, since no change was made as an ECO), ``antenna`` (the kit has no antenna rules), ``rebuilt`` (no view is rebuilt from another) and ``levels`` (one flat level). ``faults`` had nothing to judge either, because no fault is planted in a copy of the project, and ``record`` is judged by the ``--release`` run against the figures that the first run wrote to ``runs/signoff.csv``. The checks that ran left these parts out, as their notes say:
+The sign-off runs of each release (``make signoff`` from a fresh clone, then ``signoff run --release`` on the same build) ran every check of ``signoff``, and four had nothing to judge: ``frozen`` in release 1.1's configuration (it freezes nothing; the ECO's configuration freezes ports, pins, pin order, outline, placement and clock tree against release 1.1's final database, and lists the 950 cells that the ECO removes), ``antenna`` (the kit has no antenna rules), ``rebuilt`` (no view is rebuilt from another) and ``levels`` (one flat level). ``faults`` had nothing to judge either, because no fault is planted in a copy of the project, and ``record`` is judged by the ``--release`` run against the figures that the first run wrote to ``runs/signoff.csv``. The checks that ran left these parts out, as their notes say:
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +176,7 @@ The sign-off runs of each release (``make signoff`` from a fresh clone, then ``s
    * - Check
      - Left out or estimated
    * - ``equiv``, ``rtl``
-     - compared with ``scan_en`` and ``test_mode`` at 0 only, so the scan outputs are not compared; in ``rtl`` 20 of 24,042 compare points in release 1.1 (21 of 21,962 in release 1.0), the L1 square registers, rest on 20,000 random cycles, not on a proof
+     - compared with ``scan_en`` and ``test_mode`` at 0 only, so the scan outputs are not compared; in ``rtl`` 20 of 24,042 compare points in release 1.1 (21 of 21,962 in release 1.0, 22 of 24,042 in release 1.2), the L1 square registers, rest on 20,000 random cycles, not on a proof. The ECO's ``equiv`` compares its netlist with a new synthesis of the patched RTL, whose structure differs everywhere, and proved the L1 square registers only with ``patience = 4``
    * - ``crossings``
      - ``shift`` mode only shifts the chains and was not searched; the reset's crossing in ``shift`` is listed with a reason and not verified
    * - ``drc``

@@ -146,3 +146,13 @@ Every run of the flow that decided something, in order. Slacks are at the slow c
      - 0 judged (233 of 276 windows in 21 draws)
      - 13,058
      - ``r13-release.rst``
+   * - r14
+     - dce4468 to 3d2763e
+     - phase-step ECO trials t1 to t9 on r13's layout; t9 through detailed route (0 markers) and the whole ECO sign-off, which passed every check but ``record``
+     - +9.0
+     - 0
+     - +5.2
+     - 0
+     - 0 judged (56 of 276 windows)
+     - 13,095
+     - ``r14-eco-trials.rst``

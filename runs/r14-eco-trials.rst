@@ -55,3 +55,17 @@ The critical path ran from ``l0`` phase bit 0 to ``l1_base`` bit 27, 750 ps thro
      - the ``l1_base`` registers' synchronous reset added (four inverters and 112 AND gates), after the equivalence check of t8's netlist found all 112 registers different; ``patience = 4`` for the L1 square registers, which the check left undecided
      - +45.2
      - ``equiv`` PASS on t9's global-route database (38 s); ``frozen`` reported 1,207 cells added, 950 removed, 5 resized and none moved
+
+t9 ended with 0 router markers after five passes (3,200 after the first), 34 minutes for the stage at 8 threads, of which detailed route took 31. Its extracted timing, from the stage's own report and the targets script, against release 1.1::
+
+    paths      corner      setup       hold        (release 1.1)
+    preadd     slow         82.5       57.7        44.5   58.2
+    preadd     fast        427.5       23.1       467.7   20.1
+    writeback  slow         41.3      115.3        43.7  110.7
+    command    slow         42.8       43.4       141.5   40.6
+    command    fast        280.4        7.4       287.0    6.4
+
+    TARGET utilization_pct 53.95 52+-2 PASS
+    TARGET slvt_share_pct 15.15 <=32 PASS
+
+The whole sign-off run of ``signoff/yaqui_dds_phase_step.toml`` on t9 passed 29 checks and failed only ``record``, since ``runs/signoff.csv`` had no row for the configuration yet: power 49.32 mW, setup +9.0 ps at SS (``gate_sample[76]``, as in release 1.1), hold +5.2 ps at FF (lane 1's held-point word register to its SRAM's chip enable; release 1.1: +6.9 ps on a scan link), ``frozen`` with 1,207 cells added, 950 removed, 5 resized, none moved and 3,028 nets rerouted. ``scripts/eco_windows.py`` found 2,084 nets whose routing differs from release 1.1's DEF in 157 of the 276 DRC windows, so the detailed router, although it read guides for every net, kept the routing of all other nets. The scan flush, the four-state check on the patched RTL and the views' read-back (within 1.53 ps at every corner, with an abstract byte for byte that of release 1.1) passed on t9.
