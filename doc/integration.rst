@@ -32,7 +32,7 @@ The macro is a 2:1 rectangle with its long edges north and south: a die of 228.9
 Timing at the boundary
 ----------------------
 
-Every port budget counts from the mean clock arrival at the block's registers. The top level owns the rest of each period. To balance its own tree with the block's, the top level should take that mean arrival as the insertion delay behind the ``clk`` pin. In run r13 (release 1.1) the mean arrival, from the ``clk`` pin to the register clock pins, was 273.6 ps at SS, 202.8 ps at TT and 162.7 ps at FF, and the port registers lay within 31.1, 23.1 and 19.1 ps of it. Release 1.1's clock gates made the tree later than release 1.0's (249.8, 186.6 and 150.4 ps in run r10), so a top level balanced to release 1.0 must move its insertion for the block by about 24 ps at SS.
+Every port budget counts from the mean clock arrival at the block's registers. The top level owns the rest of each period. To balance its own tree with the block's, the top level should take that mean arrival as the insertion delay behind the ``clk`` pin. In run r13 (release 1.1) the mean arrival, from the ``clk`` pin to the register clock pins, was 273.6 ps at SS, 202.8 ps at TT and 162.7 ps at FF, and the port registers lay within 31.1, 23.1 and 19.1 ps of it. Release 1.1's clock gates made the tree later than release 1.0's (249.8, 186.6 and 150.4 ps in run r10), so a top level balanced to release 1.0 must move its insertion for the block by about 24 ps at SS. Release 1.2 (run r15) keeps the clock tree of release 1.1: 274.1, 203.1 and 162.9 ps, with the port registers within 31.0, 23.1 and 19.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -53,11 +53,11 @@ Every port budget counts from the mean clock arrival at the block's registers. T
      - 50% of the period in ``func``, 40% in ``shift`` (10 ns)
      - ``BUFx4_ASAP7_75t_L``, 5 fF
 
-The block's hold slack at FF is small. In run r13 the worst path was +6.9 ps (a scan link between two registers of lane 0 in ``func``), after the 8 ps hold uncertainty (release 1.0: +2.6 ps). The block leaves no further margin for a top level that times it flat with its own extraction, where hold inside a block can read a few picoseconds worse than in the block alone, so such a top level should check the block's internal hold paths at FF rather than rely on this figure.
+The block's hold slack at FF is small. In run r15 (release 1.2) the worst path was +5.2 ps (lane 1's held-point word register to its SRAM's chip enable), after the 8 ps hold uncertainty (release 1.1: +6.9 ps on a scan link in lane 0, release 1.0: +2.6 ps). The block leaves no further margin for a top level that times it flat with its own extraction, where hold inside a block can read a few picoseconds worse than in the block alone, so such a top level should check the block's internal hold paths at FF rather than rely on this figure.
 
 ``rst_n`` is asynchronous. It may fall at any time and must stay low for at least 8 rising edges of ``clk``; the block releases it internally on a clock edge. ``scan_en`` and ``test_mode`` must be held at 0 in mission mode.
 
-The context file, the largest register group, holds 7,551 cells and 1,165.4 um2 of cell area in run r13, and its worst read-port slack is +548.6 ps at SS (extracted, lane 3), so the file does not limit the clock.
+The context file, the largest register group, holds 7,551 cells and 1,165.4 um2 of cell area in runs r13 and r15, and its worst read-port slack is +547.1 ps at SS in release 1.2 (extracted, lane 3; release 1.1: +548.6 ps), so the file does not limit the clock.
 
 Use
 ---
@@ -131,5 +131,7 @@ The ``func`` budgets count from the register nearest the block's mean clock arri
 
 What is signed off
 ------------------
+
+Release 1.2 is commit 0b4f93d, tagged v1.2. Run r15, one ``make signoff`` from a fresh clone of commit 3d2763e, passed the whole ``signoff`` run of both configurations with SIGNOFF PASS, the ECO's among them with ``frozen`` against release 1.1's final database and ``equiv`` against a new synthesis of the patched RTL, and ``signoff run --release`` of each on its build at 0b4f93d passed. Its record is ``runs/r15-release.rst``. The DRC deck ran in 22 draws on the ECO's layout, which reached 155 of the 157 windows where the ECO added or removed a cell or changed a net's routing; the other two hold only rerouted nets. The points below on release 1.1 hold for release 1.2 in the same way.
 
 Release 1.1 is commit 64a3a2e. Run r13 (commit 434a4ba, whose flow and RTL it carries) passed the whole ``signoff`` run in both modes with SIGNOFF PASS, and ``signoff run --release`` on its build at 64a3a2e passed with the locked limits and the recorded figures judged. Its record is ``runs/r13-release.rst``. Setup, hold, slew, capacitance, port-register skew, clock slew, power, IR drop, routing, DRC on the deck's sample of windows and the metal trace of LVS are judged by that run, and the hand-off views were written and read back inside it. Three points rest on less than a full check. The SRAM has a typical timing model only, so the figures of paths through it and the power and IR drop are estimates. The DRC deck ran on 233 of the die's 276 windows over 21 draws, and the 43 windows that no draw reached hold few or no logic cells. The kit has no LVS device deck, so LVS traced the metal to the cells' pins. Release 1.0 (commit a7d06b5, run r10) has the same ports, pins, outline and function.

@@ -518,12 +518,12 @@ In the patched RTL the command unit decodes the step from the issue register, wi
      - 11
      - hand-built in three gate levels from the issue register's outputs and the slot counter, one ``AND5`` enable for each lane, with the slot term ``slot - 1`` formed from the counter so that the tone bits pass one gate
    * - pre-add of each lane
-     - 202 added, 180 to 188 removed
-     - four enable buffers, 28 gating cells, a row of 28 full adders on phase, frequency and gated step, and a Brent-Kung prefix adder, in SLVT, in place of the old adder
+     - 231 added, 180 to 188 removed
+     - four enable buffers, 28 gating cells, a row of 28 full adders on phase, frequency and gated step, a Brent-Kung prefix adder, and 28 AND gates with one inverter for the registers' synchronous reset, in SLVT, in place of the old adder
 
 The full adders take all three inputs inverted (the ``l0`` flops' QN outputs and the NAND-gated step), so their inverting outputs give the true sum and carry. The old pre-add cannot take a carry-save row in front of it: in run r13 it had 44.5 ps of setup slack at SS (750 ps through the adder), and the step reaches the lane about 250 ps after the ``l0`` flops. The new adder takes the phase and frequency early and the gated step last.
 
-``flow/eco_phase_step.tcl`` applies the edits to the final database of release 1.1 (``build/flow/results/final.odb``), places the new cells in free sites with every old cell locked, and repairs slew and setup on placement parasitics with pin swaps, gate cloning and buffer removal turned off, so that every old cell keeps its connections. Hold is not repaired there. The nets whose pins changed are routed again globally, and the detailed router then routes the whole block again, since it keeps no old routing. Fill, the database, the netlist and one extraction follow, then the GDS and the hand-off views by the same rules as release 1.1's.
+``flow/eco_phase_step.tcl`` applies the edits to the final database of release 1.1 (``build/flow/results/final.odb``), places the new cells in free sites with every old cell locked, and repairs slew and setup on placement parasitics with pin swaps, gate cloning and buffer removal turned off, so that every old cell keeps its connections. Hold is not repaired there. The nets whose pins changed are routed again globally. The detailed router reads a guide for every net but keeps the routing of the nets that it has no reason to move: in run r15 it changed 2,084 nets, in 157 of the 276 DRC windows. Fill, the database, the netlist and one extraction follow, then the GDS and the hand-off views by the same rules as release 1.1's. In run r15 repair added 21 buffers, so the ECO added 1,207 cells and removed 950.
 
 Sign-off names
 --------------

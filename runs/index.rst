@@ -156,3 +156,13 @@ Every run of the flow that decided something, in order. Slacks are at the slow c
      - 0 judged (56 of 276 windows)
      - 13,095
      - ``r14-eco-trials.rst``
+   * - r15
+     - 3d2763e
+     - whole sign-off of both configurations with the views and their checks, PASS with power 49.32 mW; ``--release`` PASS at 0b4f93d (release 1.2)
+     - +9.0
+     - 0
+     - +5.2
+     - 0
+     - 0 judged (155 of the ECO's 157 windows in 22 draws)
+     - 13,095
+     - ``r15-release.rst``

@@ -68,4 +68,4 @@ t9 ended with 0 router markers after five passes (3,200 after the first), 34 min
     TARGET utilization_pct 53.95 52+-2 PASS
     TARGET slvt_share_pct 15.15 <=32 PASS
 
-The whole sign-off run of ``signoff/yaqui_dds_phase_step.toml`` on t9 passed 29 checks and failed only ``record``, since ``runs/signoff.csv`` had no row for the configuration yet: power 49.32 mW, setup +9.0 ps at SS (``gate_sample[76]``, as in release 1.1), hold +5.2 ps at FF (lane 1's held-point word register to its SRAM's chip enable; release 1.1: +6.9 ps on a scan link), ``frozen`` with 1,207 cells added, 950 removed, 5 resized, none moved and 3,028 nets rerouted. ``scripts/eco_windows.py`` found 2,084 nets whose routing differs from release 1.1's DEF in 157 of the 276 DRC windows, so the detailed router, although it read guides for every net, kept the routing of all other nets. The scan flush, the four-state check on the patched RTL and the views' read-back (within 1.53 ps at every corner, with an abstract byte for byte that of release 1.1) passed on t9.
+The whole sign-off run of ``signoff/yaqui_dds_phase_step.toml`` on t9 passed 29 checks and failed only ``record``, since ``runs/signoff.csv`` had no row for the configuration yet: power 49.32 mW, setup +9.0 ps at SS (``gate_sample[76]``, as in release 1.1), hold +5.2 ps at FF (lane 1's held-point word register to its SRAM's chip enable; release 1.1: +6.9 ps on a scan link), ``frozen`` with 1,207 cells added, 950 removed, 5 resized, none moved and 3,028 nets rerouted. ``scripts/eco_windows.py`` found 2,084 nets whose routing differs from release 1.1's DEF in 157 of the 276 DRC windows, so the detailed router, although it read guides for every net, kept the routing of all other nets. The scan flush, the four-state check on the patched RTL and the views' read-back (within 1.63 ps at every corner, with an abstract byte for byte that of release 1.1) passed on t9.
