@@ -51,7 +51,7 @@ Release 1.2 is release 1.1's final layout changed by a scripted stage (specifica
 
 ## Releases
 
-This is release 1.2, commit 0b4f93d, tagged v1.2, signed off by run r15 (`runs/r15-release.rst`). Release 1.1 is commit 64a3a2e (tag v1.1, run r13) and release 1.0 commit a7d06b5 (tag v1.0, run r10). On main, `make signoff` builds release 1.1's database from its frozen RTL and scripts and then the ECO stage on it, and signs off both. Release 1.1 rebuilds alone from its tag: `git checkout v1.1` in a fresh clone beside the locked limits, with an empty `build/`, then `make signoff`; release 1.0 the same way from `v1.0`.
+This is release 1.2, commit 0b4f93d, tagged v1.2, signed off by run r15 (`runs/r15-release.rst`). Run r15 built it from a fresh clone of commit 3d2763e, whose sources it carries, and later commits on main change documents, records and `.ci/run`'s package list only. Release 1.1 is commit 64a3a2e (tag v1.1, run r13) and release 1.0 commit a7d06b5 (tag v1.0, run r10). On main, `make signoff` builds release 1.1's database from its frozen RTL and scripts and then the ECO stage on it, and signs off both. Release 1.1 rebuilds alone from its tag: `git checkout v1.1` in a fresh clone beside the locked limits, with an empty `build/`, then `make signoff`; release 1.0 the same way from `v1.0`.
 
 ## What is closed and what is open
 
