@@ -158,7 +158,7 @@ Continuous integration
      - ``tests/xcheck/run.sh``
      - an unknown control output after a minimum-length reset
 
-It ends with a line ``N passed, N failed``. The scan chains are stitched in the place stage, which CI does not run, so their checks run in ``make check-placed`` and in the scan flush of ``make signoff``. Measured times of ``.ci/run`` on a fresh clone with an empty ``build/`` and an empty home, at 8 threads unless noted: 13.0 minutes with all 12 steps passed on commit d64d629 (with the ECO's steps), at 4 threads beside an 8-thread release run; 12.6 minutes with all 10 steps passed on commit 6d463a6; 12.1 minutes on 07e7152 at 4 threads beside an 8-thread release run; 10.8 minutes on 11aa30b on an otherwise idle machine, of which the flow to global placement took 480 s (9.4 minutes and 410 s on 0640cea; 11.1 minutes at 4 threads beside an 8-thread run on 568d233).
+It ends with a line ``N passed, N failed``. The scan chains are stitched in the place stage, which CI does not run, so their checks run in ``make check-placed`` and in the scan flush of ``make signoff``. Measured times of ``.ci/run`` on a fresh clone with an empty ``build/`` and an empty home, at 8 threads unless noted: 11.1 minutes with all 12 steps passed on commit 89c5cf1, on an otherwise idle machine (the flow to global placement 483 s); 13.0 minutes with all 12 steps passed on commit d64d629 (with the ECO's steps), at 4 threads beside an 8-thread release run; 12.6 minutes with all 10 steps passed on commit 6d463a6; 12.1 minutes on 07e7152 at 4 threads beside an 8-thread release run; 10.8 minutes on 11aa30b on an otherwise idle machine, of which the flow to global placement took 480 s (9.4 minutes and 410 s on 0640cea; 11.1 minutes at 4 threads beside an 8-thread run on 568d233).
 
 Sign-off run
 ------------
