@@ -132,6 +132,6 @@ The ``func`` budgets count from the register nearest the block's mean clock arri
 What is signed off
 ------------------
 
-Release 1.2 is commit 0b4f93d, tagged v1.2. Run r15, one ``make signoff`` from a fresh clone of commit 3d2763e, passed the whole ``signoff`` run of both configurations with SIGNOFF PASS, the ECO's among them with ``frozen`` against release 1.1's final database and ``equiv`` against a new synthesis of the patched RTL, and ``signoff run --release`` of each on its build at 0b4f93d passed. Its record is ``runs/r15-release.rst``. The DRC deck ran in 22 draws on the ECO's layout, which reached 155 of the 157 windows where the ECO added or removed a cell or changed a net's routing; the other two hold only rerouted nets. The points below on release 1.1 hold for release 1.2 in the same way.
+Release 1.2 is commit 0b4f93d, tagged v1.2. Run r15, one ``make signoff`` from a fresh clone of commit 3d2763e, passed the whole ``signoff`` run of both configurations with SIGNOFF PASS, the ECO's among them with ``frozen`` against release 1.1's final database and ``equiv`` against a new synthesis of the patched RTL, and ``signoff run --release`` of each on its build at 0b4f93d passed. Its record is ``runs/r15-release.rst``. The DRC deck ran in 24 draws on the ECO's layout, which reached 156 of the 157 windows where the ECO added or removed a cell or changed a net's routing; the other one holds only 6 rerouted nets. The points below on release 1.1 hold for release 1.2 in the same way.
 
 Release 1.1 is commit 64a3a2e. Run r13 (commit 434a4ba, whose flow and RTL it carries) passed the whole ``signoff`` run in both modes with SIGNOFF PASS, and ``signoff run --release`` on its build at 64a3a2e passed with the locked limits and the recorded figures judged. Its record is ``runs/r13-release.rst``. Setup, hold, slew, capacitance, port-register skew, clock slew, power, IR drop, routing, DRC on the deck's sample of windows and the metal trace of LVS are judged by that run, and the hand-off views were written and read back inside it. Three points rest on less than a full check. The SRAM has a typical timing model only, so the figures of paths through it and the power and IR drop are estimates. The DRC deck ran on 233 of the die's 276 windows over 21 draws, and the 43 windows that no draw reached hold few or no logic cells. The kit has no LVS device deck, so LVS traced the metal to the cells' pins. Release 1.0 (commit a7d06b5, run r10) has the same ports, pins, outline and function.

@@ -163,6 +163,6 @@ Every run of the flow that decided something, in order. Slacks are at the slow c
      - 0
      - +5.2
      - 0
-     - 0 judged (155 of the ECO's 157 windows in 22 draws)
+     - 0 judged (156 of the ECO's 157 windows in 24 draws)
      - 13,095
      - ``r15-release.rst``

@@ -74,6 +74,6 @@ The ECO against release 1.1, with the targets script's lines on each final datab
 
 The whole-block hold at FF fell from +6.9 to +5.2 ps. The worst path is now lane 1's held-point word register to its SRAM's chip enable, beside the lane's new pre-add, whose neighbouring nets the router moved. The ECO stage repairs no hold, and no path is negative. Power rose by 0.19 mW, 0.14 of it in the four lanes' new SLVT pre-adds (``runs/r15/power_breakdown.txt``).
 
-DRC. ``scripts/eco_windows.py`` lists the windows that hold an added, moved or removed cell or a net whose routing changed (``runs/r15/eco_windows.txt``): 157 of the 276. The default draw, the eleven seeds of run r13 whose windows cover them (3, 4, 8, 9, 11, 17, 20, 24, 25, 27, 33) and ten new seeds (34 to 43) ran side by side at 4 threads on the layout, and none found a judged marker (``runs/r15/drc_windows.txt``). They reached 155 of the 157 windows. Windows 3,6 and 3,9, beside the west SRAM column, hold only rerouted nets (6 and 21) and are checked only by the router's own checker and the wire trace of ``lvs``. The new seeds added one listed window.
+DRC. ``scripts/eco_windows.py`` lists the windows that hold an added, moved or removed cell or a net whose routing changed (``runs/r15/eco_windows.txt``): 157 of the 276. The default draw, the eleven seeds of run r13 whose windows on release 1.1 cover them (3, 4, 8, 9, 11, 17, 20, 24, 25, 27, 33), seeds 30 and 32, which reached window 3,9 on release 1.0 (run r10), and ten new seeds (34 to 43) ran side by side at 4 threads on the layout, and none found a judged marker (``runs/r15/drc_windows.txt``). The 24 draws reached 156 of the 157 windows, and the new seeds added one of them. Window 3,6, beside the west SRAM column, holds only 6 rerouted nets; no draw on any release has reached it, so it is checked only by the router's own checker and the wire trace of ``lvs``.
 
 What was not checked: no fault was planted for either configuration (``faults`` not applicable); the ECO's route changed 2,084 nets, but the detailed router read a guide for every net; the hold of the whole block was not repaired by the ECO stage.

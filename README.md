@@ -27,7 +27,7 @@ The picture is the final placement of run r15, release 1.2, drawn from its DEF b
 | context file, placed area and worst read-port slack | reported | 1,165.4 um2 in 7,551 cells; +547.1 ps at SS, extracted (lane 3) |
 | static IR drop per rail | 2.5% | 1.41% VDD, 1.35% VSS (an estimate, as power) |
 | routing | M1 to M7 for signals, M8 and M9 for power | 0 router markers, no open or short |
-| DRC and LVS | no class beyond a stock block's | DRC: no judged marker in 22 draws of 56 windows on the ECO layout (the default draw, 11 seeds whose windows on release 1.1 cover the ECO's windows, and 10 new seeds), which reached 155 of the 157 windows that the ECO touched, only markers of rules that stock blocks break too; LVS passed (metal traced to cell pins, no device deck for the kit) |
+| DRC and LVS | no class beyond a stock block's | DRC: no judged marker in 24 draws of 56 windows on the ECO layout (the default draw, 13 seeds whose windows on releases 1.0 and 1.1 cover the ECO's windows, and 10 new seeds), which reached 156 of the 157 windows that the ECO touched, only markers of rules that stock blocks break too; LVS passed (metal traced to cell pins, no device deck for the kit) |
 
 The figures not measured by `signoff` come from `scripts/targets.sh` on the final database.
 
@@ -59,7 +59,7 @@ Closed: the specification, interface and review table; the reference model; the 
 
 Open:
 
-- DRC. The deck runs on a sample of 56 windows a draw, weighted by the logic cells that each holds. The ECO added cells or changed routing in 157 of the die's 276 windows (`scripts/eco_windows.py`). Twenty-two draws (the default draw, the 11 seeds of run r13 whose windows cover those, and 10 new seeds) reached 155 of them with no judged marker (`runs/r15/drc_windows.txt`). The other two, 3,6 and 3,9, hold only rerouted nets (6 and 21) beside the west SRAM column and are checked only by the router's own checker and the wire trace of `lvs`. Of the whole die, release 1.1's draws left 43 windows unchecked, most of them over the SRAMs and at the edges.
+- DRC. The deck runs on a sample of 56 windows a draw, weighted by the logic cells that each holds. The ECO added cells or changed routing in 157 of the die's 276 windows (`scripts/eco_windows.py`). Twenty-four draws (the default draw, the 13 seeds of runs r10 and r13 whose windows cover those, and 10 new seeds) reached 156 of them with no judged marker (`runs/r15/drc_windows.txt`). The other one, 3,6, holds only 6 rerouted nets beside the west SRAM column and is checked only by the router's own checker and the wire trace of `lvs`; no draw on any release has reached it. Of the whole die, release 1.1's draws left 43 windows unchecked, most of them over the SRAMs and at the edges.
 - Hold margin at FF is +5.2 ps (release 1.1: +6.9 ps), after the 8 ps hold uncertainty, on a path from a held-point register to an SRAM's chip enable in lane 1. The ECO stage does not repair hold, because on placement parasitics hundreds of release 1.1's routed paths read a few ps short (run r14, trial t3); its new paths have at least +7.4 ps at FF. A top level that times the block flat should check the block's internal hold paths at FF.
 - The detailed router reads a guide for every net, although it changed the routing of 2,084 nets only. An ECO that holds every other wire fixed (unchanged nets made special in a scratch database) was not tried.
 - The ECO's equivalence check compares its netlist, which keeps release 1.1's structure, with a new synthesis of the patched RTL, and proves the L1 square registers only with `patience = 4`.
