@@ -4,7 +4,7 @@ export NUM_CORES
 
 RTL := rtl/yd_pkg.sv rtl/yd_hb_csd_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
-OPENROAD_COMMON := $(FLOW_COMMON) flow/setup.tcl flow/units.tcl flow/constraints/func.sdc
+OPENROAD_COMMON := $(FLOW_COMMON) flow/setup.tcl flow/units.tcl flow/constraints/func_1125.sdc
 
 INPUTS_synth := $(RTL) $(FLOW_COMMON) flow/synth.tcl flow/synth_report.tcl flow/setup.tcl flow/units.tcl
 INPUTS_floorplan := $(OPENROAD_COMMON) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl
@@ -37,8 +37,6 @@ run = mkdir -p $(BUILD)/logs && \
   ln -sf $$(basename $$log) $(BUILD)/logs/$(1).log && \
   { BUILD_DIR=$(BUILD) $(2) > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; }
 
-# the stages, hidden when the view rules run on the ECO's results
-ifeq ($(ECO_VIEWS),)
 $(RESULTS)/synth.v: $(BUILD)/synth.inputs
 	@$(call run,synth,RTL_FILES="$(RTL)" yosys -c flow/synth.tcl)
 	@$(call run,synth_units,$(OPENROAD) flow/synth_report.tcl)
@@ -55,10 +53,11 @@ $(RESULTS)/placed.odb: $(RESULTS)/global_placed.odb $(BUILD)/place.inputs
 	@$(call run,place,$(OPENROAD) flow/place.tcl)
 	@cat $(BUILD)/reports/place_summary.txt
 
-endif
 
+# both grades read the one placement
 early: $(RESULTS)/global_placed.odb
 	signoff run signoff/yaqui_dds.toml -j $(NUM_CORES) --early $(RESULTS)/global_placed.odb --out $(BUILD)/early
+	signoff run signoff/yaqui_dds_1125.toml -j $(NUM_CORES) --early $(RESULTS)/global_placed.odb --out $(BUILD)/early_1125
 
 check-floorplan: $(RESULTS)/floorplan.odb $(RESULTS)/global_placed.odb
 	CHECK_DB=$(RESULTS)/floorplan.odb CHECK_STAGE=floorplan $(OPENROAD) scripts/check_floorplan.tcl
@@ -107,7 +106,6 @@ route: $(RESULTS)/routed.odb
 eco: $(RESULTS)/eco_swaps.tcl
 final: $(RESULTS)/final.gds
 
-ifeq ($(ECO_VIEWS),)
 $(RESULTS)/cts.odb: $(RESULTS)/placed.odb $(BUILD)/cts.inputs
 	@$(call run,cts,$(OPENROAD) flow/cts.tcl)
 	@cat $(BUILD)/reports/cts_corners.txt $(BUILD)/reports/cts_hold_buffers.txt
@@ -129,7 +127,6 @@ $(RESULTS)/final.odb: $(RESULTS)/routed.odb $(RESULTS)/eco_swaps.tcl $(BUILD)/fi
 
 $(RESULTS)/final.gds: $(RESULTS)/final.odb
 	@$(call run,gds,klayout -zz -rd results=$(abspath $(RESULTS)) -rd platform=$(FLOW_HOME)/platforms/asap7 -r flow/stream_gds.py)
-endif
 
 # hand-off views of the final layout, each timing view in a session of its own
 VIEWS := $(BUILD)/views
@@ -138,7 +135,7 @@ VIEW_CORNERS := slow typical fast
 VIEW_INPUTS := $(RESULTS)/final.odb $(RESULTS)/final.spef $(FLOW_COMMON) flow/corner_design.tcl flow/views.tcl
 .PHONY: views signoff check-views
 views: $(VIEWS)/yaqui_dds.gds $(VIEWS)/yaqui_dds.lef $(VIEWS)/yaqui_dds.v $(VIEWS)/yaqui_dds.spef \
-  $(VIEWS)/yaqui_dds_func.sdc $(VIEWS)/yaqui_dds_shift.sdc \
+  $(VIEWS)/yaqui_dds_func.sdc $(VIEWS)/yaqui_dds_func_1125.sdc $(VIEWS)/yaqui_dds_shift.sdc \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/yaqui_dds_$(corner).lib)
 
 $(VIEWS)/yaqui_dds.gds: $(RESULTS)/final.gds
@@ -175,96 +172,12 @@ $(VIEWS)/yaqui_dds_%.lib: $(VIEW_WORK)/reference_%.txt $(VIEW_INPUTS) flow/const
 check-views: views
 	scripts/check_views.sh
 
-# every stage from this checkout to GDS and the views, release 1.1's and then the phase-step
-# ECO's, the whole sign-off run of each and the project's own scripts on each final layout
-signoff: views eco-views
+# every stage from this checkout to GDS and the views, then the whole sign-off run of each
+# grade and the project's own scripts on the final layout
+signoff: views
 	scripts/signoff.sh
 
 # scan shift through every chain of the placed design
 .PHONY: scan-flush
 scan-flush:
 	tests/scan/run.sh $(RESULTS)/placed.odb
-
-# Release 1.2 adds TONE_PHASE_STEP as an ECO on the frozen sources. The copy holds rtl/, model/
-# and the generator with the three patches applied, and its own vector files in tests/cases.
-ECO_COPY ?= build/eco/phase_step
-ECO_PATCHES := eco/phase_step/rtl.patch eco/phase_step/model.patch eco/phase_step/tests.patch
-ECO_SOURCES := $(sort $(wildcard rtl/*.sv model/*.py)) tests/gen_cases.py
-
-.PHONY: eco-copy eco-check-generated
-
-eco-copy: $(ECO_COPY)/copied
-
-$(ECO_COPY)/eco.inputs: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_SOURCES) $(ECO_PATCHES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-# no fuzz is allowed and rejects are discarded, so a patch that no longer fits stops the copy
-$(ECO_COPY)/copied: $(ECO_COPY)/eco.inputs
-	rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/model $(ECO_COPY)/tests $@
-	cp --parents $(ECO_SOURCES) $(ECO_COPY)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_COPY) -p1 -F 0 -N -s --no-backup-if-mismatch -r - -i $(CURDIR)/$$patch || exit 1; \
-	done
-	cd $(ECO_COPY) && python3 tests/gen_cases.py
-	touch $@
-
-eco-check-generated: eco-copy
-	rm -rf $(ECO_COPY)/tests/cases
-	cd $(ECO_COPY) && python3 tests/gen_cases.py
-	diff -rq $(ECO_COPY)/tests/cases tests/cases
-
-# the patched RTL, synthesized alone: the reference of the ECO's equivalence check and the
-# source of the command unit's new cones
-ECO_BUILD := $(ECO_COPY)/flow
-ECO_RESULTS := $(ECO_BUILD)/results
-ECO_RTL := $(addprefix $(ECO_COPY)/,$(RTL))
-eco_run = mkdir -p $(ECO_BUILD)/logs && \
-  log=$(ECO_BUILD)/logs/$(1).$$(date +%Y%m%d-%H%M%S).log && \
-  echo "$(1): $$log" && \
-  ln -sf $$(basename $$log) $(ECO_BUILD)/logs/$(1).log && \
-  { BUILD_DIR=$(ECO_BUILD) $(2) > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; }
-
-INPUTS_eco_synth := $(FLOW_COMMON) flow/synth.tcl flow/synth_report.tcl flow/setup.tcl flow/units.tcl
-INPUTS_eco_edits := flow/eco_phase_step.py
-INPUTS_eco_stage := $(ROUTE_COMMON) flow/eco_phase_step.tcl flow/stream_gds.py
-
-$(ECO_BUILD)/%.inputs: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-.PHONY: eco-synth eco-phase-step eco-views eco-check-views
-eco-synth: $(ECO_RESULTS)/synth.v
-eco-phase-step: $(ECO_RESULTS)/final.gds
-
-# the view rules below run again on the ECO's results, where these rules must not apply
-ifeq ($(ECO_VIEWS),)
-$(ECO_RESULTS)/synth.v: $(ECO_COPY)/copied $(ECO_BUILD)/eco_synth.inputs
-	@$(call eco_run,synth,RTL_FILES="$(ECO_RTL)" yosys -c flow/synth.tcl)
-	@$(call eco_run,synth_units,$(OPENROAD) flow/synth_report.tcl)
-
-# the edits: the command unit's changed cones, the step decode and the lanes' new pre-add
-$(ECO_RESULTS)/eco_edits.tcl: $(RESULTS)/final.v $(RESULTS)/final.def $(ECO_RESULTS)/synth.v \
-  $(ECO_BUILD)/eco_edits.inputs
-	@mkdir -p $(ECO_BUILD)/reports
-	python3 flow/eco_phase_step.py $(RESULTS)/final.v $(RESULTS)/final.def $(ECO_RESULTS)/synth.v $@ \
-	  $(ECO_BUILD)/reports/eco_edits.txt
-
-$(ECO_RESULTS)/final.odb: $(RESULTS)/final.odb $(RESULTS)/final.spef $(ECO_RESULTS)/eco_edits.tcl \
-  $(ECO_BUILD)/eco_stage.inputs
-	@$(call eco_run,eco_phase_step,ECO_START=$(RESULTS) $(OPENROAD) flow/eco_phase_step.tcl)
-	@cat $(ECO_BUILD)/reports/eco_summary.txt $(ECO_BUILD)/reports/eco_paths_before.txt \
-	  $(ECO_BUILD)/reports/eco_paths_final.txt
-
-$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.odb
-	@$(call eco_run,gds,klayout -zz -rd results=$(abspath $(ECO_RESULTS)) -rd platform=$(FLOW_HOME)/platforms/asap7 -r flow/stream_gds.py)
-endif
-
-# the ECO's views come from the same rules, run on its results with the stages above hidden
-eco-views: $(ECO_RESULTS)/final.gds
-	$(MAKE) views BUILD=$(ECO_BUILD) ECO_VIEWS=1
-
-eco-check-views: eco-views
-	BUILD_DIR=$(ECO_BUILD) scripts/check_views.sh

@@ -50,7 +50,8 @@
       "+test=reset_random +verilator+rand+reset+2",
       "+test=limits",
       "+test=sincos_sweep",
-      "+test=held_points"
+      "+test=held_points",
+      "+test=phase_step"
     ]
   },
   "spec": "doc/specification.rst",

@@ -104,7 +104,7 @@ estimate_parasitics -placement
 
 # budgets count from the tree's mean arrival, so the constraints are read again
 set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
+read_sdc $::flow_sdc
 
 # the sram gate feed and drive that land nearest the mean register arrival at the slow corner
 foreach gate $gates_at_srams {
@@ -139,7 +139,7 @@ foreach gate $gates_at_srams {
 source flow/late_leaves.tcl
 advance_late_leaves $leaves $late_leaf_threshold $late_leaf_slack_margin $clock_buffers \
   $out/reports/cts_late_leaves.txt
-read_sdc flow/constraints/func.sdc
+read_sdc $::flow_sdc
 
 write_clock_reports cts_tree
 write_corner_slack $out/reports/cts_tree_corners.txt

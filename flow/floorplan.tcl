@@ -3,7 +3,7 @@ source flow/units.tcl
 
 read_verilog $results/synth.v
 link_design $design
-read_sdc flow/constraints/func.sdc
+read_sdc $::flow_sdc
 
 source flow/scan_replace.tcl
 

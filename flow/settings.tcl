@@ -1,6 +1,7 @@
 set design yaqui_dds
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set clock_period 941
+# the flow implements the 1.125 GHz grade, whose constraints are the tighter of the two
+set flow_sdc flow/constraints/func_1125.sdc
 
 # synthesis
 # lvt first: it gives the flops and the clock buffers
@@ -8,9 +9,9 @@ set vt_list {L R SL}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set abc_driver_cell BUFx2_ASAP7_75t_L
 # abc sees every flop output and module input at time 0 and knows no setup, uncertainty or
-# derate, so it is given the period less those (28 ps uncertainty, about 110 ps of scan-flop
-# clock-to-output and setup, 47 ps of derate and about 60 ps of wire): 700 ps
-set abc_delay_target 700
+# derate, so it is given the 888 ps period less those (28 ps uncertainty, about 110 ps of
+# scan-flop clock-to-output and setup, 44 ps of derate and about 60 ps of wire): 650 ps
+set abc_delay_target 650
 set abc_load_ff 3.898
 
 # floorplan

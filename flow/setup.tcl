@@ -39,6 +39,6 @@ read_lef $macro_lef
 proc load_stage {name} {
   global results
   read_db $results/$name.odb
-  read_sdc flow/constraints/func.sdc
+  read_sdc $::flow_sdc
   source $::platform_dir/setRC.tcl
 }

@@ -58,6 +58,8 @@ module yaqui_dds
   logic [31:0]                 env_value;
   logic [15:0]                 gain_i;
   logic [15:0]                 gain_q;
+  logic [LANES-1:0]            step_enable;
+  logic [27:0]                 step_value;
 
   logic [LANES-1:0]            ram_ce;
   logic [LANES-1:0]            ram_we;
@@ -136,7 +138,9 @@ module yaqui_dds
     .env_point   (env_point),
     .env_value   (env_value),
     .gain_i      (gain_i),
-    .gain_q      (gain_q)
+    .gain_q      (gain_q),
+    .step_enable (step_enable),
+    .step_value  (step_value)
   );
 
   yd_context_rf u_context_rf (
@@ -163,6 +167,8 @@ module yaqui_dds
       .slot       (slot),
       .scan_en    (scan_en),
       .ctx        (rd_data[lane]),
+      .step_enable(step_enable[lane]),
+      .step_value (step_value),
       .wb_phase   (wb_phase[lane]),
       .wb_pos     (wb_pos[lane]),
       .wb_active  (wb_active[lane]),

@@ -6,6 +6,8 @@ module yd_lane
   input  logic [1:0]  slot,
   input  logic        scan_en,
   input  context_t    ctx,
+  input  logic        step_enable,
+  input  logic [27:0] step_value,
   output logic [27:0] wb_phase,
   output logic [8:0]  wb_pos,
   output logic        wb_active,
@@ -97,7 +99,7 @@ module yd_lane
       l1_q <= '0;
       l1_read <= 1'b0;
     end else begin
-      l1_base <= l0.phase + l0.freq;
+      l1_base <= l0.phase + l0.freq + (step_enable ? step_value : 28'd0);
       l1_pos <= l0.env_pos;
       l1_end <= l0.env_end;
       l1_active <= l0.active;

@@ -32,19 +32,12 @@ layout() {
   wait
 }
 
-# the phase-step ECO builds its patched copy in a build folder of its own, then checks it
-eco() {
-  run_step eco_generated make -s eco-copy eco-check-generated &&
-    run_step eco_function signoff_only lock,design,bench,coverage,mutants eco_function signoff/yaqui_dds_phase_step.toml
-}
-
 layout &
-eco &
 run_step function signoff_only lock,design,bench,coverage,mutants function &
 run_step xcheck tests/xcheck/run.sh
 wait
 
-for name in generated function eco_generated eco_function global_place size placecheck targets early sources floorplan \
+for name in generated function global_place size placecheck targets early sources floorplan \
   xcheck; do
   report_step $name
 done

@@ -20,22 +20,17 @@ whole_run() {
   tail -n 1 "$out/$name.txt" | grep -Eq '^SIGNOFF (PASS|OPEN)'
 }
 
-# release 1.1
+# one layout, judged at both grades
 step signoff whole_run yaqui_dds signoff
+step signoff_1125 whole_run yaqui_dds_1125 signoff_1125
 step scanflush tests/scan/run.sh "$final"
 step xcheck tests/xcheck/run.sh
 step targets scripts/targets.sh "$final"
+step targets_1125 env TARGETS_SDC=flow/constraints/func_1125.sdc scripts/targets.sh "$final" \
+  build/figures/targets_final_1125.txt
 step views scripts/check_views.sh
-
-# release 1.2, the phase-step ECO on release 1.1's layout
-eco=build/eco/phase_step
-step eco_signoff whole_run yaqui_dds_phase_step eco_signoff
-step eco_scanflush tests/scan/run.sh "$eco/flow/results/final.odb"
-step eco_xcheck tests/xcheck/run.sh "$eco/rtl"
-step eco_targets scripts/targets.sh "$eco/flow/results/final.odb" build/figures/targets_eco_final.txt
-step eco_views env BUILD_DIR="$eco/flow" scripts/check_views.sh
 
 echo "$passed passed, $failed failed"
 echo "signoff: $(tail -n 1 "$out/signoff.txt" 2>/dev/null)"
-echo "eco signoff: $(tail -n 1 "$out/eco_signoff.txt" 2>/dev/null)"
+echo "signoff_1125: $(tail -n 1 "$out/signoff_1125.txt" 2>/dev/null)"
 [ "$failed" -eq 0 ]

@@ -55,7 +55,13 @@ if {[llength [$clock_net getITerms]] < 10} {
 } else {
   note "clock ideal"
 }
-read_sdc flow/constraints/func.sdc
+# the base grade's constraints unless another grade's are named
+set sdc flow/constraints/func.sdc
+if {[info exists ::env(TARGETS_SDC)]} {
+  set sdc $::env(TARGETS_SDC)
+}
+read_sdc $sdc
+note "constraints $sdc"
 source $::platform_dir/setRC.tcl
 
 # outline
@@ -221,10 +227,9 @@ foreach lane {0 1 2 3} {
   target read_port_slack_lane${lane}_ps $slack >=[format %g $minimum_slack] [expr {$slack ne "-" && $slack >= $minimum_slack}]
 }
 
-# phase-step paths
-# setup at ss, hold at ss and ff, into the pre-add registers (rebuilt by the phase-step ECO),
-# the command registers (the ECO's new cones) and the context file's phase registers (the
-# write-back loop, which the ECO leaves alone). On release 1.1 these are the figures before.
+# closure groups
+# setup at ss, hold at ss and ff, into the pre-add registers, the command registers and the
+# context file's phase registers (the write-back loop)
 proc worst_to {pins scene delay} {
   if {[llength $pins] == 0} {
     return -

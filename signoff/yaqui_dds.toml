@@ -29,8 +29,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; the RTL declares the ports and ties scan_out low"
 
-# Four of these channels sit on one controller, and release 1.1 takes a tenth off the 55.81 mW
-# that release 1.0 drew on the sustained workload, at the same clock, outline, ports and function.
+# Four of these channels sit on one controller. Release 1.1 took a tenth off the 55.81 mW that
+# release 1.0 drew on the sustained workload, and every later release holds that budget.
 [[goal]]
 figure = "power_mw"
 max = 50.2
