@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 write_unit_report $block $out/reports/units.txt
 
-# core size from the cell and macro area, with the scan flops in
+# cell and macro area, with the scan flops in
 set area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -23,7 +23,6 @@ foreach inst [$block getInsts] {
 }
 set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_height [expr {$core_grid * ceil(sqrt($area / $core_utilization / $core_aspect) / $core_grid)}]
 set core_width [expr {$core_aspect * $core_height}]
 
 # the die is 2:1 as well, with twice the margin at the short edges

@@ -15,8 +15,11 @@ set abc_delay_target 650
 set abc_load_ff 3.898
 
 # floorplan
-set core_utilization 0.52
+# The outline was fixed at RTL freeze from 52% of the first netlist's area, and every later
+# netlist keeps it, since the pins and the grid of the controller depend on it.
+set core_height 110.16
 set core_aspect 2.0
+set core_utilization 0.52
 # 2.16 um is a multiple of both the row height and the m4 track pitch, so srams placed
 # flush with the core edges sit on the m4 tracks of their pins
 set core_grid 2.16

@@ -21,13 +21,12 @@ module yaqui_dds
 );
 
   // one region register per unit
-  localparam int REGIONS = LANES + 7;
+  localparam int REGIONS = LANES + 6;
 
   logic                        rst_sync_n;
   logic [1:0]                  reset_pipe;
   logic [REGIONS-1:0]          region_q;
   logic [REGIONS-1:0]          region_rst;
-  logic                        rst_top;
   logic                        rst_gate;
   logic                        rst_cmd;
   logic                        rst_context;
@@ -35,7 +34,13 @@ module yaqui_dds
   logic                        rst_hb1;
   logic                        rst_hb2;
   logic [LANES-1:0]            rst_lane;
-  logic [1:0]                  slot;
+  logic [1:0]                  slot_gate;
+  logic [1:0]                  slot_cmd;
+  logic [1:0]                  slot_context;
+  logic [1:0]                  slot_sum;
+  logic [1:0]                  slot_hb1;
+  logic [1:0]                  slot_hb2;
+  logic [LANES-1:0][1:0]       slot_lane;
 
   logic [LANES-1:0][95:0]      bcast;
   logic [LANES-1:0]            lane_active;
@@ -89,28 +94,42 @@ module yaqui_dds
   // in test_mode the tester drives every region reset from rst_n
   assign region_rst = test_mode ? {REGIONS{~rst_n}} : region_q;
 
-  assign rst_top     = region_rst[0];
-  assign rst_gate    = region_rst[1];
-  assign rst_cmd     = region_rst[2];
-  assign rst_context = region_rst[3];
-  assign rst_sum     = region_rst[4];
-  assign rst_hb1     = region_rst[5];
-  assign rst_hb2     = region_rst[6];
-  assign rst_lane    = region_rst[REGIONS-1:7];
+  assign rst_gate    = region_rst[0];
+  assign rst_cmd     = region_rst[1];
+  assign rst_context = region_rst[2];
+  assign rst_sum     = region_rst[3];
+  assign rst_hb1     = region_rst[4];
+  assign rst_hb2     = region_rst[5];
+  assign rst_lane    = region_rst[REGIONS-1:6];
 
-  // slot counter
-  always_ff @(posedge clk) begin
-    if (rst_top)
-      slot <= '0;
-    else
-      slot <= slot + 2'd1;
+  // slot counters
+  // Every unit has a copy of its own, placed among its loads. A single counter for the whole
+  // block reached the lanes and the accumulator through 330 ps of buffers at 888 ps. The
+  // copies leave reset on the same edge, because the region registers do.
+  logic [REGIONS-1:0][1:0] slot_q;
+
+  for (genvar region = 0; region < REGIONS; region++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (region_rst[region])
+        slot_q[region] <= '0;
+      else
+        slot_q[region] <= slot_q[region] + 2'd1;
+    end
   end
+
+  assign slot_gate    = slot_q[0];
+  assign slot_cmd     = slot_q[1];
+  assign slot_context = slot_q[2];
+  assign slot_sum     = slot_q[3];
+  assign slot_hb1     = slot_q[4];
+  assign slot_hb2     = slot_q[5];
+  assign slot_lane    = slot_q[REGIONS-1:6];
 
   yd_gate_io u_gate_io (
     .clk         (clk),
     .rst         (rst_gate),
     .port_enable (rst_sync_n),
-    .slot        (slot),
+    .slot        (slot_gate),
     .gate_sample (gate_sample),
     .gate_valid  (gate_valid),
     .scan_en     (scan_en),
@@ -124,7 +143,7 @@ module yaqui_dds
     .clk         (clk),
     .rst         (rst_cmd),
     .port_enable (rst_sync_n),
-    .slot        (slot),
+    .slot        (slot_cmd),
     .tone_active (tone_active),
     .cmd_data    (cmd_data),
     .cmd_valid   (cmd_valid),
@@ -146,7 +165,7 @@ module yaqui_dds
   yd_context_rf u_context_rf (
     .clk         (clk),
     .rst         (rst_context),
-    .slot        (slot),
+    .slot        (slot_context),
     .rd_data     (rd_data),
     .wb_phase    (wb_phase),
     .wb_pos      (wb_pos),
@@ -164,7 +183,7 @@ module yaqui_dds
     yd_lane u_lane (
       .clk        (clk),
       .rst        (rst_lane[lane]),
-      .slot       (slot),
+      .slot       (slot_lane[lane]),
       .scan_en    (scan_en),
       .ctx        (rd_data[lane]),
       .step_enable(step_enable[lane]),
@@ -201,7 +220,7 @@ module yaqui_dds
   yd_sum u_sum (
     .clk     (clk),
     .rst     (rst_sum),
-    .slot    (slot),
+    .slot    (slot_sum),
     .lane_i  (lane_i),
     .lane_q  (lane_q),
     .gain_i  (gain_i),
@@ -214,7 +233,7 @@ module yaqui_dds
   yd_hb1 u_hb1 (
     .clk     (clk),
     .rst     (rst_hb1),
-    .slot    (slot),
+    .slot    (slot_hb1),
     .x_i     (x_i),
     .x_q     (x_q),
     .scan_en (scan_en),
@@ -226,7 +245,7 @@ module yaqui_dds
     .clk         (clk),
     .rst         (rst_hb2),
     .port_enable (rst_sync_n),
-    .slot        (slot),
+    .slot        (slot_hb2),
     .y_i         (y_i),
     .y_q         (y_q),
     .scan_en     (scan_en),

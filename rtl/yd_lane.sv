@@ -27,13 +27,38 @@ module yd_lane
 );
 
   // L0 context read
-  context_t l0;
+  // Phase and frequency are added here, where the context file's 4:1 read mux leaves most of
+  // the cycle, so that L1 adds only the phase step, which arrives late from the command unit.
+  // The gate channel is decoded here for the same reason.
+  logic [27:0] l0_advance;
+  logic [7:0] l0_channel;
+  logic [10:0] l0_c2;
+  logic [10:0] l0_c1;
+  logic [11:0] l0_amp;
+  logic [8:0] l0_end;
+  logic l0_active;
+  logic [8:0] l0_pos;
 
   always_ff @(posedge clk) begin
-    if (rst)
-      l0 <= '0;
-    else
-      l0 <= ctx;
+    if (rst) begin
+      l0_advance <= '0;
+      l0_channel <= '0;
+      l0_c2 <= '0;
+      l0_c1 <= '0;
+      l0_amp <= '0;
+      l0_end <= '0;
+      l0_active <= 1'b0;
+      l0_pos <= '0;
+    end else begin
+      l0_advance <= ctx.phase + ctx.freq;
+      l0_channel <= 8'd1 << ctx.gate_chan;
+      l0_c2 <= ctx.stark_c2;
+      l0_c1 <= ctx.stark_c1;
+      l0_amp <= ctx.amp;
+      l0_end <= ctx.env_end;
+      l0_active <= ctx.active;
+      l0_pos <= ctx.env_pos;
+    end
   end
 
   // L1 held point
@@ -48,13 +73,13 @@ module yd_lane
   logic tone_read;
 
   assign l1_slot = slot - 2'd1;
-  assign held_hit = l0.env_pos[0] && held_valid[l1_slot] && held_word[l1_slot] == l0.env_pos[8:1];
-  assign tone_read = l0.active && !held_hit;
+  assign held_hit = l0_pos[0] && held_valid[l1_slot] && held_word[l1_slot] == l0_pos[8:1];
+  assign tone_read = l0_active && !held_hit;
 
   // L1 envelope address
   assign ram_ce = tone_read | env_read | env_write;
   assign ram_we = env_write;
-  assign ram_addr = l0.active ? l0.env_pos[8:1] : env_point[8:1];
+  assign ram_addr = l0_active ? l0_pos[8:1] : env_point[8:1];
 
   // The read data on ram_rdata during env_write belongs to the env_read of the cycle before.
   assign ram_wdata = env_point[0] ? {env_value, ram_rdata[31:0]} : {ram_rdata[63:32], env_value};
@@ -66,7 +91,11 @@ module yd_lane
   logic signed [11:0] sample;
   logic [23:0] square;
 
-  assign sample = bcast[12 * l0.gate_chan +: 12];
+  always_comb begin
+    sample = '0;
+    for (int channel = 0; channel < 8; channel++)
+      sample = sample | (bcast[12 * channel +: 12] & {12{l0_channel[channel]}});
+  end
 
   always_comb begin
     square = sample[11] ? 24'h400400 : 24'h000400;
@@ -99,13 +128,13 @@ module yd_lane
       l1_q <= '0;
       l1_read <= 1'b0;
     end else begin
-      l1_base <= l0.phase + l0.freq + (step_enable ? step_value : 28'd0);
-      l1_pos <= l0.env_pos;
-      l1_end <= l0.env_end;
-      l1_active <= l0.active;
-      l1_amp <= l0.amp;
-      l1_c1 <= l0.stark_c1;
-      l1_c2 <= l0.stark_c2;
+      l1_base <= l0_advance + (step_enable ? step_value : 28'd0);
+      l1_pos <= l0_pos;
+      l1_end <= l0_end;
+      l1_active <= l0_active;
+      l1_amp <= l0_amp;
+      l1_c1 <= l0_c1;
+      l1_c2 <= l0_c2;
       l1_v <= sample;
       l1_q <= square[22:11];
       l1_read <= tone_read;
@@ -116,11 +145,26 @@ module yd_lane
   // An idle tone reads nothing, and the read data then belongs to another access (unknown in
   // the macro's model after an edge without chip enable), so its point is replaced by zero.
   // A tone that did not read has its point held in its slot.
-  logic [1:0] l2_slot;
+  // l2_row is the one-hot slot of the tone at L2, slot - 2, decoded a cycle ahead so that the
+  // held point mux does not wait for the slot counter. It leaves reset at slot 2.
+  logic [SLOTS-1:0] l2_row;
+  logic [31:0] l2_held;
   logic [31:0] point;
 
-  assign l2_slot = slot - 2'd2;
-  assign point = !l1_active ? '0 : !l1_read ? held_point[l2_slot] : l1_pos[0] ? ram_rdata[63:32] : ram_rdata[31:0];
+  always_ff @(posedge clk) begin
+    if (rst)
+      l2_row <= 4'b0100;
+    else
+      l2_row <= 4'b0001 << (slot - 2'd1);
+  end
+
+  always_comb begin
+    l2_held = '0;
+    for (int row = 0; row < SLOTS; row++)
+      l2_held = l2_held | (held_point[row] & {32{l2_row[row]}});
+  end
+
+  assign point = !l1_active ? '0 : !l1_read ? l2_held : l1_pos[0] ? ram_rdata[63:32] : ram_rdata[31:0];
 
   // L2 held point update
   // A slot loads after every SRAM read of its tone. An idle tone clears the slot, so that a
@@ -133,7 +177,7 @@ module yd_lane
 
     yd_clock_gate u_held_gate (
       .clk         (clk),
-      .enable      ((l2_slot == 2'(row) && (l1_read || (!l1_active && valid))) || rst),
+      .enable      ((l2_row[row] && (l1_read || (!l1_active && valid))) || rst),
       .test_enable (scan_en),
       .gated_clk   (held_clk)
     );
