@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Each row below is a fault that was shown with a failing case, and the fix that the specification now carries. Rows R1 to R8 come from the first review of the plan and rows N1 and N2 from a second one. Rows P1 to P5 come from the reviews of the power changes of release 1.1 (the held envelope point with gated SRAM clocks and rebroadcast copies, and the filter and gain registers that load only in their own cycle), each reviewed from the requirements, the specification and the change alone. Rows E1 to E5 come from the review of the plan of release 1.2, the ``TONE_PHASE_STEP`` command built as an ECO, and rows S1 to S4 from the review of its specification text, RTL patch and netlist plan, done the same way. The last column names the bench run (``+test=NAME``) or flow stage that shows the fix holding.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Each row below is a fault that was shown with a failing case, and the fix that the specification now carries. Rows R1 to R8 come from the first review of the plan and rows N1 and N2 from a second one. Rows P1 to P5 come from the reviews of the power changes of release 1.1 (the held envelope point with gated SRAM clocks and rebroadcast copies, and the filter and gain registers that load only in their own cycle), each reviewed from the requirements, the specification and the change alone. Rows E1 to E5 come from the review of the plan of release 1.2, the ``TONE_PHASE_STEP`` command built as an ECO, and rows S1 to S4 from the review of its specification text, RTL patch and netlist plan, done the same way. Rows G1 to G5 come from the review of the plan of release 2.0, the 1.125 GHz speed grade built from the RTL in the same outline, and rows T1 onward from the review of its RTL changes, done the same way. The last column names the bench run (``+test=NAME``) or flow stage that shows the fix holding.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,43 @@ The plan was reviewed against the requirements before design work began, by work
      - minor
      - The rows give the general rule (every sample read before the load's write plays the step) and mark the cycles as earliest.
      - ``phase_step``
+   * - G1
+     - The specification's latency section allows a measured latency of up to 32 cycles, because ``out[4m]`` may not flip. A slot-0 tone, a gate step at the pins in cycle 4m-4 and a small ``c1`` first change ``out[4m+4]`` in cycle 4m+28, and in 4m+29 with one more stage. The vectors also expect ``dac_valid`` from cycle 24, and ``out[p]`` is fixed in cycle p+24, so one more stage fails every run.
+     - serious
+     - No stage is added anywhere. Work moves only between existing stages, and the depths from the gate pins to L1 and from the L0 read to ``dac_data`` stay as in release 1.2.
+     - the eleven bench runs with their vectors, cycle for cycle, and the measured latency
+   * - G2
+     - The command registers had +42.8 ps at 941 ps, about -10 ps at 888 ps. A ``TONE_PHASE_STEP`` to tone 4 taken into an empty buffer in cycle 4k executes at 4k+2, tone 4's L1 cycle, and one more stage moves it to 4k+6, so the sample read in 4k+1 plays no step. A delayed first write of an ``ENV_POINT`` pair lets the second read the single-port SRAM in its cycle and lose a point, or moves ``cmd_ready`` a cycle.
+     - serious
+     - The command and SRAM write paths close in logic and placement, without a stage.
+     - ``phase_step``, ``envelope``, ``collisions``
+   * - G3
+     - Of release 1.2's 49.32 mW, the 7.2 mW SRAM allowance and 0.66 mW of leakage do not scale with the clock, so equal energy a cycle gives 52.7 mW at 888.9 ps, not 53.1 mW. SLVT at the 32% limit adds about 0.43 mW of leakage at TT, and with 0.5 mW more switching the base grade reads 50.25 mW and fails while the grade still passes 53.1 mW.
+     - moderate
+     - The grade's goal is 52.7 mW, and SLVT and sizing are held to the base grade's 0.88 mW of room.
+     - the ``power`` check of both configurations on the one layout
+   * - G4
+     - The SRAM clock gates hang at leaf level within about -6 to +18 ps of the mean arrival in runs r11 and r13. The later mean arrival (about 22 ps, to 274 ps at SS) and the 233 to 370 ps spread of register latency come from the tree builder balancing the register tree against the 26 register-group gates of release 1.1 with delay buffers at its root. Resizing the SRAM gates leaves those unchanged.
+     - moderate
+     - The work on the tree targets the register-group gate branches and the root balancing buffers.
+     - the clock-tree report of the first placement at 888 ps; port-register skew and the hold-buffer count at sign-off
+   * - G5
+     - 1/1.125 GHz is 888.89 ps, so a path with +0.05 ps at 889 ps fails at the real clock. The external delays shrink with the period, so the gate input loses 18 ps, the command link 29 ps and the DAC output 32 ps, while an internal path loses 53 ps.
+     - minor
+     - The grade's period is 888 ps, and the failing groups are ranked from the first report at 888 ps.
+     - timing of both configurations with extracted parasitics
+   * - T1
+     - The L0 register of each lane is split into named fields (``l0_advance``, ``l0_channel`` and others), so the targets script's pattern for the read-port end registers (``l0[*]_reg``) matches nothing. The read-port lines then read ``-`` and fail, and the targets steps of CI and ``make signoff`` with them. The figure also changes meaning, because ``l0_advance`` sits behind the phase-plus-frequency adder.
+     - moderate
+     - The script matches ``l0_*_reg``, and the specification says that from release 2.0 the figure includes the adder.
+     - the targets script's ``read_port_*`` lines in CI and at sign-off
+   * - T2
+     - The power breakdown script knows the L0 register only as ``l0[N]_reg`` and stops on ``l0_advance``, and it would count every slot counter in the top level.
+     - minor
+     - The script takes every ``l0_`` field as stage 0 and charges each slot counter to the unit or lane that it serves.
+     - the power breakdown of the release run
+   * - T3
+     - The specification still gave every register a reset value of zero (the L2 row resets to ``4'b0100``), a region register for the top level (it has none now), and the context file's read mux selected by a shared counter.
+     - minor
+     - The reset, tone-context and RTL freeze sections follow the RTL.
+     - document change

@@ -1,7 +1,7 @@
 Yaqui-DDS interface
 ===================
 
-This is the behaviour of Yaqui-DDS at its ports, cycle by cycle, complete enough to verify the block from. Cycle numbers count from cycle 0, the first cycle after reset (specification, Reset). "In cycle ``x``" means between the rising edge that starts ``x`` and the one that ends it; a register "written in cycle ``x``" takes its new value at the edge that ends ``x``. The slot of cycle ``x`` is ``x mod 4``.
+This is the behaviour of Yaqui-DDS at its ports, cycle by cycle, complete enough to verify the block from. It is the same in both speed grades. Cycle numbers count from cycle 0, the first cycle after reset (specification, Reset). "In cycle ``x``" means between the rising edge that starts ``x`` and the one that ends it; a register "written in cycle ``x``" takes its new value at the edge that ends ``x``. The slot of cycle ``x`` is ``x mod 4``.
 
 Ports
 -----
@@ -20,7 +20,7 @@ Ports
      - 1
      - south
      - clock
-     - core clock, 941 ps
+     - core clock, 941 ps or 888 ps by speed grade
    * - ``rst_n``
      - in
      - 1
@@ -31,55 +31,55 @@ Ports
      - in
      - 64
      - north
-     - 423 ps
+     - 423 ps, 400 ps
      - command word
    * - ``cmd_valid``
      - in
      - 1
      - north
-     - 423 ps
+     - 423 ps, 400 ps
      - command word valid
    * - ``cmd_ready``
      - out
      - 1
      - north
-     - 423 ps
+     - 423 ps, 400 ps
      - block accepts a command word
    * - ``gate_sample``
      - in
      - 96
      - west
-     - 612 ps
+     - 612 ps, 578 ps
      - eight 12-bit two's-complement samples, channel ``c`` in bits ``12c+11`` to ``12c``
    * - ``gate_valid``
      - in
      - 1
      - west
-     - 612 ps
+     - 612 ps, 578 ps
      - ``gate_sample`` holds new samples
    * - ``gate_active``
      - out
      - 16
      - west
-     - 612 ps
+     - 612 ps, 578 ps
      - drive-active flag of each tone, aligned to ``dac_data``
    * - ``gate_frame``
      - out
      - 1
      - west
-     - 612 ps
+     - 612 ps, 578 ps
      - frame marker for the gate-sample stream
    * - ``dac_data``
      - out
      - 32
      - east
-     - 376 ps
+     - 376 ps, 356 ps
      - I in bits 15 to 0, Q in bits 31 to 16, each Q1.15
    * - ``dac_valid``
      - out
      - 1
      - east
-     - 376 ps
+     - 376 ps, 356 ps
      - ``dac_data`` holds a sample
    * - ``scan_en``
      - in
@@ -106,7 +106,7 @@ Ports
      - 50% in ``func``
      - scan chain outputs
 
-Budgets count from the mean clock arrival at the registers. Every input goes to a register and every output comes from one. In functional use ``scan_en`` and ``test_mode`` are 0.
+Budgets are the time outside the block, counted from the mean clock arrival at the registers. Where two are given, the first is for the 941 ps grade and the second for the 888 ps grade. Every input goes to a register and every output comes from one. In functional use ``scan_en`` and ``test_mode`` are 0.
 
 Command link
 ------------
@@ -154,7 +154,7 @@ The opcode is in bits 63 to 60 and the tone, where one is addressed, in bits 59 
      - ``GAIN``
      - I gain in bits 15 to 0, Q gain in bits 31 to 16, each signed Q2.14
    * - 0x8
-     - ``TONE_PHASE_STEP`` (release 1.2)
+     - ``TONE_PHASE_STEP``
      - step in bits 27 to 0, unsigned in the phase's format; bits 51 to 28 must be 0
    * - others
      - unknown

@@ -1,7 +1,7 @@
 Yaqui-DDS specification
 =======================
 
-Yaqui-DDS is one drive channel of a silicon spin-qubit controller. It synthesizes up to 16 electron-spin-resonance tones and sums them into one complex stream of 16-bit samples, one sample a clock cycle, for an external I/Q upconverter. Each tone is a phase accumulator with a Stark-shift frequency correction taken from a gate-voltage sample, a sine and cosine generator, and a chirped envelope played from an SRAM table. The block is a flat hard macro on ASAP7, closed at 941 ps (1.0625 GHz). Ports, command words and ordering rules are given in the interface description (``doc/interface.rst``); this document gives the structure, the arithmetic, the timing and the physical plan.
+Yaqui-DDS is one drive channel of a silicon spin-qubit controller. It synthesizes up to 16 electron-spin-resonance tones and sums them into one complex stream of 16-bit samples, one sample a clock cycle, for an external I/Q upconverter. Each tone is a phase accumulator with a Stark-shift frequency correction taken from a gate-voltage sample, a sine and cosine generator, and a chirped envelope played from an SRAM table. The block is a flat hard macro on ASAP7. One layout is signed off at two speed grades, 941 ps (1.0625 GHz) and 888 ps (1.125 GHz), with the same outline, pins and function. Ports, command words and ordering rules are given in the interface description (``doc/interface.rst``); this document gives the structure, the arithmetic, the timing and the physical plan.
 
 Clocking and modes
 ------------------
@@ -17,7 +17,7 @@ There is one clock, ``clk``, taken from the DAC clock. Every port is synchronous
      - ``test_mode``
      - Use
    * - ``func``
-     - 941 ps
+     - 941 ps, or 888 ps in the 1.125 GHz grade
      - 0
      - 0
      - mission and at-speed capture
@@ -47,8 +47,8 @@ Reset
      - two flops without asynchronous reset
      - resolves the assertion edge, which is asynchronous to ``clk``
    * - region register
-     - one flop in each unit
-     - local copy that every synchronous reset of the unit uses
+     - one flop in each unit and lane
+     - local copy that every synchronous reset of the unit uses, the unit's slot counter included
 
 The synchronizer output is the port reset. ``cmd_ready``, ``dac_valid``, ``gate_active`` and ``gate_frame`` are each ANDed with it after their port register, so they fall as soon as ``rst_n`` falls, even with the clock stopped. Every other register of the block has a synchronous reset from its region register. The two flops of the reset pipeline keep the asynchronous edge of the synchronizer away from the region registers, so every region enters and leaves reset on the same clock edge, and an SRAM write that is in progress completes or is dropped as a whole.
 
@@ -56,9 +56,9 @@ In ``shift`` mode ``test_mode`` selects ``rst_n`` itself as the reset of every r
 
 Every clock-gate enable that has registers behind it is ORed with its region's reset, so every register behind a gate sees an edge while reset is asserted. The gates of the envelope SRAMs are the exception: the macro holds nothing that reset clears, and its chip enable is low from the first clearing edge on, because the lane's L0 register and the command unit are reset.
 
-Reset values. Every register resets to zero except the gain registers, which reset to 1.0 (``0x4000``). The tone context is therefore cleared by reset (every tone idle, with frequency, amplitude and Stark coefficients zero). The envelope SRAMs are not reset and must be loaded after power-up.
+Reset values. Every register resets to zero except the gain registers, which reset to 1.0 (``0x4000``), and each lane's one-hot L2 row, which resets to slot 2 (``4'b0100``). The tone context is therefore cleared by reset (every tone idle, with frequency, amplitude and Stark coefficients zero). The envelope SRAMs are not reset and must be loaded after power-up.
 
-Reset timing. Let E1 be the first rising edge of ``clk`` at which ``rst_n`` is sampled high. The synchronizer releases at E2, the reset pipeline at E3 and E4, and the region registers at E5. The cycle after E5 is cycle 0, the first cycle after reset, in which the slot counter is 0. Cycle numbers in this document and in the interface description count from it.
+Reset timing. Let E1 be the first rising edge of ``clk`` at which ``rst_n`` is sampled high. The synchronizer releases at E2, the reset pipeline at E3 and E4, and the region registers at E5. The cycle after E5 is cycle 0, the first cycle after reset, in which every slot counter is 0. Cycle numbers in this document and in the interface description count from it.
 
 Minimum reset length. ``rst_n`` must stay low for at least 8 rising edges of ``clk``. Counting from the fall of ``rst_n``: the first edge may be lost to metastability in the reset pipeline, the reset then needs two edges through the pipeline, one into the region registers, one more through every clock gate (whose enable is latched while the clock is low), and the remaining edges are margin. One clearing edge is enough for every pipeline, because every register of the datapath resets.
 
@@ -75,7 +75,7 @@ Units
      - Function
    * - top
      - ``yaqui_dds``
-     - wiring, reset synchronizer and pipeline, region registers, slot counter
+     - wiring, reset synchronizer and pipeline, region registers, one slot counter for each unit
    * - gate front end
      - ``yd_gate_io``
      - gate-sample input register, one rebroadcast register per lane, drive-active flags and frame marker
@@ -96,13 +96,15 @@ Units
      - polyphase half-band filters with CSD coefficients, output saturation
    * - command unit
      - ``yd_cmd``
-     - skid buffer, decoder, context writes, envelope writes, gain registers, phase-step enables (release 1.2)
+     - skid buffer, decoder, context writes, envelope writes, gain registers, phase-step enables
    * - wrappers
      - ``yd_clock_gate``, ``yd_reset_sync``, ``yd_env_ram``
      - the only places where kit cells and macros are instantiated
    * - sine table
      - ``yd_sincos_rom``
      - generated by ``model/sincos.py``
+
+Each unit, and each lane, counts the slot with a 2-bit counter of its own, which is placed among its loads. The counters are reset by the unit's region register, and every region register leaves reset on the same edge, so the counters always agree. Up to release 1.2 one counter served the whole block, and at 888 ps its wires and buffers took 330 ps of the cycle on the way to the lanes and the accumulator (run r16).
 
 Tone context
 ~~~~~~~~~~~~
@@ -151,11 +153,11 @@ Tone context
      - unsigned
      - command
 
-The entry totals 112 bits. Lane port ``k`` reads and writes only entries ``k``, ``k+4``, ``k+8`` and ``k+12``, because the schedule is fixed. Its read mux is therefore 4:1, selected by the slot counter, and only the command port reaches all 16 entries. In each cycle the lane reads the entry of slot ``s`` at stage L0 and writes phase, envelope position and active back at the end of stage L3, three cycles later. The same entry is read again one cycle after that write, so the loop closes with no bypass.
+The entry totals 112 bits. Lane port ``k`` reads and writes only entries ``k``, ``k+4``, ``k+8`` and ``k+12``, because the schedule is fixed. Its read mux is therefore 4:1, selected by the file's own slot counter, and only the command port reaches all 16 entries. In each cycle the lane reads the entry of slot ``s`` at stage L0 and writes phase, envelope position and active back at the end of stage L3, three cycles later. The same entry is read again one cycle after that write, so the loop closes with no bypass.
 
 Each entry has two clock gates: one for the dynamic fields (phase, position, active), enabled in the entry's write-back cycle, and one for the static fields, enabled when the command unit writes the entry. The file has 1,792 flops behind 32 gates.
 
-In the layout of release 1.1 (run r13, commit 434a4ba) the context file is placed in 7,551 cells with 1,165.4 um2 of cell area. Its read ports, from the context flops through the 4:1 read muxes to the lane's L0 registers, have a worst setup slack of +548.6 ps at SS with extracted parasitics (lane 3; lanes 0, 1 and 2 have +566.8, +555.1 and +603.0 ps), measured by ``scripts/targets.sh`` on the final database. Release 1.0 (run r10) had 1,166.0 um2 and +543.2 ps.
+In the layout of release 1.1 (run r13, commit 434a4ba) the context file is placed in 7,551 cells with 1,165.4 um2 of cell area. Its read ports, from the context flops through the 4:1 read muxes to the lane's L0 registers, had a worst setup slack of +548.6 ps at SS with extracted parasitics (lane 3; lanes 0, 1 and 2 have +566.8, +555.1 and +603.0 ps), measured by ``scripts/targets.sh`` on the final database. Release 1.0 (run r10) had 1,166.0 um2 and +543.2 ps. From release 2.0 the L0 registers include the sum of phase and frequency, so the read-port figure covers the 28-bit adder behind the mux as well, and it is not comparable with the figures above.
 
 Lane pipeline
 ~~~~~~~~~~~~~
@@ -168,11 +170,11 @@ A tone's sample is read at L0 in cycle ``n`` and leaves the lane in the output r
    * - Stage
      - Work
    * - L0
-     - 4:1 context read into the lane input register
+     - 4:1 context read into the lane input register, with phase plus frequency added and the gate channel decoded on the way
    * - L1
-     - SRAM read of word ``position >> 1`` for an active tone whose point is not held (see Envelope SRAMs), gate-channel select from the lane's rebroadcast register, ``q = (v * v + 1024) >> 11``; phase plus frequency, plus the phase step where one is taken (release 1.2)
+     - SRAM read of word ``position >> 1`` for an active tone whose point is not held (see Envelope SRAMs), gate-channel select from the lane's rebroadcast register, ``q = (v * v + 1024) >> 11``; the phase step added where one is taken
    * - L2
-     - SRAM word out, half selected by ``position[0]``, or the held point, and zero for an inactive tone; held point of the slot updated; envelope offset added to phase plus frequency (pre-added at L1); ``c1 * v`` and ``c2 * q``
+     - SRAM word out, half selected by ``position[0]``, or the held point, and zero for an inactive tone; held point of the slot updated; envelope offset added to phase plus frequency; ``c1 * v`` and ``c2 * q``
    * - L3
      - new phase from three operands (one carry-save layer and one adder), position advance and end test, write-back; ``amplitude * E``
    * - L4
@@ -190,7 +192,7 @@ Phase update, at L3, modulo ``2**28``::
 
     phase' = phase + frequency + step + (sext(F) << 8) + c1 * v + c2 * q
 
-``step`` is 0 except in release 1.2 for the sample at L1 in the cycle in which a ``TONE_PHASE_STEP`` word for its tone is taken in (interface description, Execution).
+``step`` is 0 except for the sample at L1 in the cycle in which a ``TONE_PHASE_STEP`` word for its tone is taken in (interface description, Execution).
 
 ``F`` is signed 16-bit, ``c1`` and ``c2`` signed 11-bit, ``v`` signed 12-bit (Q1.11) and ``q`` unsigned 12-bit (0 to 2048). Each of the two Stark terms can move the tone by up to 2.07 MHz and the envelope offset by up to 8.3 MHz. An inactive tone's envelope word is zero, so its phase advances by frequency plus correction only and stays continuous between pulses.
 
@@ -215,7 +217,7 @@ Envelope SRAMs
 
 Each lane has one ``fakeram_256x64`` behind ``yd_env_ram``. Point ``i`` lies in word ``i >> 1``, in bits 31 to 0 for even ``i`` and 63 to 32 for odd ``i``. A point holds the amplitude ``E`` (unsigned Q0.16) in its upper 16 bits and the frequency offset ``F`` (signed) in its lower 16. All four SRAMs hold the same table, so each lane reads its own copy. Because the macro has no write mask, a point write reads the word and writes it back one cycle later with the addressed half replaced (interface description, envelope point write).
 
-A tone plays the two points of a word in consecutive frames, so a word is read once for both. Each lane keeps, for each of its four slots, the odd point of the word that the slot's tone read last, with the word's address and a valid bit. The tone at L1 is in slot ``(slot - 1) mod 4`` and the tone at L2 in slot ``(slot - 2) mod 4``, where ``slot`` is the slot counter.
+A tone plays the two points of a word in consecutive frames, so a word is read once for both. Each lane keeps, for each of its four slots, the odd point of the word that the slot's tone read last, with the word's address and a valid bit. The tone at L1 is in slot ``(slot - 1) mod 4`` and the tone at L2 in slot ``(slot - 2) mod 4``, where ``slot`` is the lane's slot counter. The L2 row is kept one-hot in a register of its own, loaded a cycle ahead from ``slot - 1``.
 
 .. list-table::
    :header-rows: 1
@@ -424,31 +426,43 @@ The plan estimated 53,500 cells. The first synthesis (run r01, commit 033fac0) g
 
 Outline. After the change of synthesis in run r03 the netlist has 72,309 cells, and with scan flops and macros it covers 12,220 um2. At 52% utilization the core needs 23,500 um2, which at 2:1 is 216.8 by 108.4 um. The height is rounded up to 2.16 um, a multiple of the row height and of the M4 track pitch, so that an SRAM placed flush with a core edge sits on the tracks of its pins, and the width is twice the height. The core is 220.32 by 110.16 um (50.3% utilization, 50.8% with taps) inside a die of 228.96 by 114.48 um. The core is taller than two SRAMs (84 um) by 26.2 um, so the two SRAMs of a column are stacked against the north and south edges, and the gap between them is blocked for cells and left to the router.
 
-Port budgets. The external delay leaves the rest of the period, less the 28 ps setup uncertainty and the 5% derate on the inside path, to the block:
+Port budgets. The external delay leaves the rest of the period, less the 28 ps setup uncertainty and the 5% derate on the inside path, to the block. The 1.125 GHz grade keeps the same shares of its 888 ps period:
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - External delay
-     - Left inside the block
+     - External delay at 941 ps
+     - Left inside
+     - External delay at 888 ps
+     - Left inside
      - Inside path
    * - command link, north
      - 423 ps (45%)
      - 490 ps
+     - 400 ps
+     - 460 ps
      - input pin to the skid-buffer flops, ``cmd_ready`` flop to pin
    * - gate feedforward, west
      - 612 ps (65%)
      - 301 ps
+     - 578 ps
+     - 282 ps
      - input pin to the gate input register, flag flops to pins
    * - DAC output, east
      - 376 ps (40%)
      - 537 ps
+     - 356 ps
+     - 504 ps
      - output register to pin
    * - scan and test ports in ``func``
      - 470 ps (50%)
      - 443 ps
+     - 444 ps
+     - 416 ps
      - static in use
+
+The ports lose 18 to 32 ps at 888 ps, and an internal path loses 53 ps. The skew of the port registers against the mean clock arrival is judged at 5% of the period, 47.1 ps and 44.4 ps.
 
 The gate interface is the tightest, so its registers sit in the west strip next to the pins and nothing but a buffer lies between a pin and its flop.
 
@@ -494,36 +508,14 @@ Because the block is fed only at its edges, the drop is largest at its centre, a
 RTL freeze
 ----------
 
-The RTL was frozen at commit c6f1867 for release 1.0. Release 1.1 changes it for power in commit 7b7d1de (the held envelope point, the gated SRAM clocks and the registers that load only in their own cycle), with the figures that motivated it in that commit and the review in rows P1 to P5 of the review table. At the frozen RTL the layout and logic checks of ``signoff`` that were run on the clock-tree database of run r05 (structure, equivalence, crossings, and the netlist against the RTL) passed, and coverage is 100% of lines and branches. After the freeze an RTL change needs a reason from a report, a review finding or a failing test, and that reason is written in its commit.
+The RTL was frozen at commit c6f1867 for release 1.0. Release 1.1 changes it for power in commit 7b7d1de (the held envelope point, the gated SRAM clocks and the registers that load only in their own cycle), with the figures that motivated it in that commit and the review in rows P1 to P5 of the review table. At the frozen RTL the layout and logic checks of ``signoff`` that were run on the clock-tree database of run r05 (structure, equivalence, crossings, and the netlist against the RTL) passed, and coverage is 100% of lines and branches. After the freeze an RTL change needs a reason from a report, a review finding or a failing test, and that reason is written in its commit. Release 2.0 reopens the RTL for the 1.125 GHz grade without adding a stage, since every port signal must keep its cycle: the phase step is folded in, and the slot counters, the L0 adder and the decodes above follow from the first placement at 888 ps (run r16), with the review in rows G1 to G5 and T1 to T3 of the review table.
 
-Phase-step ECO
---------------
+Phase step
+----------
 
-Release 1.2 adds ``TONE_PHASE_STEP`` to release 1.1 as an ECO on its final layout. The RTL, model, generator and flow scripts of release 1.1 are not edited, so ``make`` still builds release 1.1's database. The changes to the RTL, the model and the vector generator are patches in ``eco/phase_step/``, which ``make eco-copy`` applies to a copy under ``build/eco/phase_step/``. The patched RTL is synthesized alone (``make eco-synth``), and that netlist is the reference of the ECO's equivalence check.
+The command unit decodes ``TONE_PHASE_STEP`` from the issue register, with no register of its own. A 0x8 word whose bits 51 to 28 are not all 0 enters the issue register as opcode 0, so the decode reads the 4-bit opcode alone. The enable of lane ``k`` is high when the opcode is 0x8, ``tone[3:2]`` equals ``slot - 1`` and ``tone[1:0]`` equals ``k``, and the word retires in that cycle. The lane adds ``step_value`` (the issue register's bits 27 to 0), gated by its enable, at L1 to the phase plus frequency formed at L0. The enable reaches the lane late in the cycle, so the L1 adder has only these two operands.
 
-In the patched RTL the command unit decodes the step from the issue register, with no new register. A 0x8 word whose bits 51 to 28 are not all 0 enters the issue register as opcode 0, so the decode reads the 4-bit opcode alone. The enable of lane ``k`` is high when the opcode is 0x8, ``tone[3:2]`` equals ``slot - 1`` and ``tone[1:0]`` equals ``k``, and the word retires in that cycle. The lane adds ``step_value`` (the issue register's bits 27 to 0), gated by its enable, into the L1 pre-add of phase plus frequency.
-
-``flow/eco_phase_step.py`` writes the netlist edits from release 1.1's final netlist and the patched synthesis:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Cells
-     - Built from
-   * - command unit
-     - 251 added, 201 removed
-     - the fan-in cones of the 64 registers that read the retire condition (the issue register, the buffer's read pointer and count, and ``ready_q``), copied from the patched synthesis; each cone input joins the branch of its buffer tree that fed the old cones
-   * - step decode
-     - 11
-     - hand-built in three gate levels from the issue register's outputs and the slot counter, one ``AND5`` enable for each lane, with the slot term ``slot - 1`` formed from the counter so that the tone bits pass one gate
-   * - pre-add of each lane
-     - 231 added, 180 to 188 removed
-     - four enable buffers, 28 gating cells, a row of 28 full adders on phase, frequency and gated step, a Brent-Kung prefix adder, and 28 AND gates with one inverter for the registers' synchronous reset, in SLVT, in place of the old adder
-
-The full adders take all three inputs inverted (the ``l0`` flops' QN outputs and the NAND-gated step), so their inverting outputs give the true sum and carry. The old pre-add cannot take a carry-save row in front of it: in run r13 it had 44.5 ps of setup slack at SS (750 ps through the adder), and the step reaches the lane about 250 ps after the ``l0`` flops. The new adder takes the phase and frequency early and the gated step last.
-
-``flow/eco_phase_step.tcl`` applies the edits to the final database of release 1.1 (``build/flow/results/final.odb``), places the new cells in free sites with every old cell locked, and repairs slew and setup on placement parasitics with pin swaps, gate cloning and buffer removal turned off, so that every old cell keeps its connections. Hold is not repaired there. The nets whose pins changed are routed again globally. The detailed router reads a guide for every net but keeps the routing of the nets that it has no reason to move: in run r15 it changed 2,084 nets, in 157 of the 276 DRC windows. Fill, the database, the netlist and one extraction follow, then the GDS and the hand-off views by the same rules as release 1.1's. In run r15 repair added 21 buffers, so the ECO added 1,207 cells and removed 950.
+Release 1.2 added the step as an ECO on the final layout of release 1.1, with patches to the RTL, the model and the vector generator and a netlist edit that rebuilt each lane's adder (run r15). The RTL of release 2.0 holds the step itself, and the layout is built from it.
 
 Sign-off names
 --------------

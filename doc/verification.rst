@@ -42,15 +42,15 @@ Bench runs
    * - ``held_points``
      - held envelope points: odd points of the word that a tone read last, on every tone, with every envelope point distinct: an odd point rewritten after a pulse ended or stopped at the even point of its word and then started at, odd starts from a fresh tone and after a pulse in the same or another word, restarts to odd points of the same and other words in mid-pulse and in the end-point write-back, pulses across the wrap from 511 to 0 from even and odd points, resets in each cycle of a frame followed by starts at odd points of the words read last, first samples and one-point pulses at odd points, stop and start at one odd point
      - P1, P2
-   * - ``phase_step`` (release 1.2, ECO configuration only)
+   * - ``phase_step``
      - ``TONE_PHASE_STEP`` on active and idle tones, an idle tone stepped and then played from, steps to the four tones of one lane in consecutive cycles, steps of 0, ``2**27`` and one that wraps past ``2**28``, a step on a tone with a nonzero Stark correction, steps before and after ``PULSE_START`` with the phase-load flag at the tightest spacing, two steps back to back to one tone, a step in the L1 cycle of an end-point sample, a step waiting behind ``ENV_POINT``, reset in the cycle in which a step is taken and one cycle either side, a step offered in the first cycle after reset, and a 0x8 word with bit 37 set to an active tone, which must be ignored
      - E1, S3, S4
 
-At commit 3276563 the bench passed all nine runs of release 1.0 in 0.33 s of simulation, with 100% of lines and 100% of branches covered and no exclusion. The figures are 4.0 tone samples per cycle and 28 cycles of latency. The held envelope point of release 1.1 added the tenth run, ``held_points``, and with it the ten runs take 0.31 s of simulation, 29 s for the ``bench`` check with its build, with 100% of lines and branches still covered.
+At commit 3276563 the bench passed all nine runs of release 1.0 in 0.33 s of simulation, with 100% of lines and 100% of branches covered and no exclusion. The figures are 4.0 tone samples per cycle and 28 cycles of latency. The held envelope point of release 1.1 added the tenth run, ``held_points``, and with it the ten runs take 0.31 s of simulation, 29 s for the ``bench`` check with its build, with 100% of lines and branches still covered. Release 1.2 added the eleventh run, ``phase_step``. Both sign-off configurations read the one design, so each runs all eleven.
 
 The held point was also checked against a copy of the reference model with the held point added, which is not committed. With five faults put into that copy one at a time (the valid bit never cleared by an idle read, cleared one idle read late, the word address not compared, the even half kept instead of the odd one, the held point used at even positions too), ``held_points`` caught every one, and the nine earlier runs caught none of the first two. Two faults cannot be seen at the ports: a reset that leaves the held registers as they were, because every slot has an idle read in cycles 0 to 3 after reset, and slots swapped consistently between tones, because every slot is cleared by an idle read before any point write. Neither do the runs see the clock gating itself, which only the power figure shows.
 
-The ``phase_step`` vectors come from the patched model and generator (``eco/phase_step/``), which regenerate the ten runs of release 1.1 byte for byte. The generator plans every step in its tone's L1 cycle and fails if a step is not in the issue register then. It also builds the run a second time with each step set to 0, and with the bit-37 word sent as a real step, and fails unless ``dac_data`` differs in each case, so every step of the run is seen at the port. The unpatched RTL fails the run at cycle 249, an RTL that takes the bit-37 word as a step fails at cycle 321, and one that takes steps in the wrong slot fails as well. With the eleven runs the patched RTL has 100% of its 464 lines and 214 branches covered, and the mutants check caught 28 of 30 and 19 of 20, with the three survivors of release 1.1.
+The generator plans every step of ``phase_step`` in its tone's L1 cycle and fails if a step is not in the issue register then. It also builds the run a second time with each step set to 0, and with the bit-37 word sent as a real step, and fails unless ``dac_data`` differs in each case, so every step of the run is seen at the port. In release 1.2 the step lived in patches to the RTL, model and generator of release 1.1. There the RTL without the step failed the run at cycle 249, an RTL that took the bit-37 word as a step failed at cycle 321, and one that took steps in the wrong slot failed as well. With the eleven runs the patched RTL had 100% of its 464 lines and 214 branches covered, and the mutants check caught 28 of 30 and 19 of 20, with the three survivors of release 1.1. Commit ecf33f9 folded the patches into the RTL, model and generator, and the generator still writes all eleven vector files byte for byte.
 
 Mutants
 -------
@@ -95,25 +95,22 @@ These checks are the project's own. Each was seen to fail on a bad input.
      - scan shift at 10 ns through all eight chains of the placed netlist, with length and polarity traced from the netlist and checked against the stitch report
      - a netlist with the SI pins of two flops in different chains swapped (chains 3 and 4 fail), and one with a flop's SE moved to ``cmd_valid`` (chain 4 fails)
    * - ``scripts/targets.sh``
-     - utilization within 2 points of 52%, the 2:1 outline, the SLVT share at most 32%, the context file's placed area and its worst read-port slack, and on a routed database the worst setup slack at SS and hold slack at SS and FF into the pre-add, command and context-phase registers (the paths that the phase-step ECO rebuilds or must leave alone)
-     - DEF copies with five rows removed (aspect 2.025), 2,000 extra buffers (utilization 54.6%), 16,000 cells turned SLVT (35.3%), the context file renamed (its figures unmeasurable); the ECO's final database of trial r14 t9 with the SLVT cells of the four pre-adds swapped to LVT (pre-add setup -19.9 ps at SS)
+     - utilization within 2 points of 52%, the 2:1 outline, the SLVT share at most 32%, the context file's placed area and its worst read-port slack, and on a routed database the worst setup slack at SS and hold slack at SS and FF into the pre-add, command and context-phase registers (the phase-step paths and the write-back loop). Timing is read with ``func.sdc``, or with the file named by ``TARGETS_SDC``.
+     - DEF copies with five rows removed (aspect 2.025), 2,000 extra buffers (utilization 54.6%), 16,000 cells turned SLVT (35.3%), the context file renamed (its figures unmeasurable), and release 1.2's ECO database of trial r14 t9 with the SLVT cells of the four pre-adds swapped to LVT (pre-add setup -19.9 ps at SS)
    * - ``scripts/check_power_sources.sh``
-     - the feed points listed as ``power.sources`` in ``signoff/yaqui_dds.toml`` are the strap ends of the built grid, on the floorplan (CI) or on the final database
+     - the feed points listed as ``power.sources`` in ``signoff/yaqui_dds.toml`` (or the configuration named) are the strap ends of the built grid, on the floorplan (CI) or on the final database. ``signoff/yaqui_dds_1125.toml`` lists the same points.
      - a floorplan drawn with run r06's M9 straps (4.32 um at 10.8 um): every listed M9 point differs and the check fails
    * - ``make check-generated``
      - the sine table, CSD package and vectors equal their generators' output
      - the sine table scale changed in its generator (the ROM and every vector file differ from the committed ones)
-   * - ``make eco-copy eco-check-generated``
-     - the three patches of ``eco/phase_step/`` apply to release 1.1's sources with no fuzz, and the patched generator writes all eleven vector files byte for byte as committed
-     - one byte of ``phase_step.hex`` changed (the bench also fails, at cycle 598), and a context line of ``rtl/yd_cmd.sv`` changed (one of seven hunks rejected)
    * - ``make check-views``
-     - the abstract's signal pins equal the layout's in shape, layer and edge, every M8 and M9 strap is a supply pin, and the obstructions cover exactly M1 to M7. At each corner the timing models, as a black box under a top of one instance with the block's clock, budgets, driving cell and load, give the block's own worst setup and hold slack at the inputs and outputs of the ``cmd``, ``gate`` and ``dac`` interfaces within 1% or 2 ps, whichever is larger
+     - the abstract's signal pins equal the layout's in shape, layer and edge, every M8 and M9 strap is a supply pin, and the obstructions cover exactly M1 to M7. At each corner and at 941 ps the timing models, as a black box under a top of one instance with the block's clock, budgets, driving cell and load, give the block's own worst setup and hold slack at the inputs and outputs of the ``cmd``, ``gate`` and ``dac`` interfaces within 1% or 2 ps, whichever is larger
      - the fast models read in at the slow corner (every row, ``cmd_ready`` hold 150 ps under the flat figure), and run r07's views from the earlier flow (every row, 7 to 101 ps over the flat figures, and an abstract with the M8 straps only as slivers at the die edge and obstructions on M8, M9 and the implant layers)
 
 Continuous integration
 ----------------------
 
-``make ci`` (``scripts/ci.sh``) is the test command, and ``.ci/run`` installs what it uses and calls it. The flow stops at global placement and the checks that apply there run on that database in two lanes. The generated-file checks run first, and the function checks of both configurations and the four-state check run beside the flow. Steps that call ``make`` in one build folder stay in one lane, because two makes race on the stage hash files.
+``make ci`` (``scripts/ci.sh``) is the test command, and ``.ci/run`` installs what it uses and calls it. The flow stops at global placement and the checks that apply there run on that database in two lanes. The generated-file checks run first, and the function check and the four-state check run beside the flow. Steps that call ``make`` in one build folder stay in one lane, because two makes race on the stage hash files.
 
 .. list-table::
    :header-rows: 1
@@ -124,15 +121,9 @@ Continuous integration
    * - generated files
      - ``make check-generated``
      - a sine table, CSD package or vector file that differs from its generator's output
-   * - ECO copy and its vectors
-     - ``make eco-copy eco-check-generated``
-     - a patch that does not apply without fuzz, or a vector file that the patched generator writes differently
-   * - function, release 1.1
+   * - function
      - ``signoff run signoff/yaqui_dds.toml --only lock,design,bench,coverage,mutants``
-     - any failed check, coverage under 90% of lines or branches
-   * - function, phase-step ECO
-     - ``signoff run signoff/yaqui_dds_phase_step.toml --only lock,design,bench,coverage,mutants``
-     - the same on the patched copy, with the eleventh run ``phase_step``
+     - any failed check in the eleven bench runs, coverage under 90% of lines or branches
    * - flow to global placement
      - ``make global_place``
      - a crash in synthesis, floorplan or global placement
@@ -143,11 +134,11 @@ Continuous integration
      - ``scripts/check_place.sh --global``
      - an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an untied supply pin, a supply grid that is not connected
    * - targets
-     - ``scripts/targets.sh`` on the global placement
+     - ``scripts/targets.sh`` on the global placement, at 941 ps
      - utilization, 2:1 outline or SLVT share out of bounds, or a figure that cannot be measured
    * - early sign-off
-     - ``make early``
-     - a failed constraint or tap check
+     - ``make early``, the early check of both configurations
+     - a failed constraint or tap check at either grade
    * - power sources
      - ``scripts/check_power_sources.sh``
      - feed points in the configuration that differ from the strap ends of the floorplan's grid
@@ -158,17 +149,65 @@ Continuous integration
      - ``tests/xcheck/run.sh``
      - an unknown control output after a minimum-length reset
 
-It ends with a line ``N passed, N failed``. The scan chains are stitched in the place stage, which CI does not run, so their checks run in ``make check-placed`` and in the scan flush of ``make signoff``. Measured times of ``.ci/run`` on a fresh clone with an empty ``build/`` and an empty home, at 8 threads unless noted: 11.1 minutes with all 12 steps passed on commit 89c5cf1, on an otherwise idle machine (the flow to global placement 483 s); 13.0 minutes with all 12 steps passed on commit d64d629 (with the ECO's steps), at 4 threads beside an 8-thread release run; 12.6 minutes with all 10 steps passed on commit 6d463a6; 12.1 minutes on 07e7152 at 4 threads beside an 8-thread release run; 10.8 minutes on 11aa30b on an otherwise idle machine, of which the flow to global placement took 480 s (9.4 minutes and 410 s on 0640cea; 11.1 minutes at 4 threads beside an 8-thread run on 568d233).
+It ends with a line ``N passed, N failed``. The scan chains are stitched in the place stage, which CI does not run, so their checks run in ``make check-placed`` and in the scan flush of ``make signoff``.
+
+The times of ``.ci/run`` below were measured on a fresh clone with an empty ``build/`` and an empty home, at 8 threads unless noted. The two runs with 12 steps still carried release 1.2's ECO lane (its patched copy with its vectors, and its function check), which has since left CI. The current 10 steps have not been timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Steps passed
+     - Time
+     - Conditions
+   * - 89c5cf1
+     - 12
+     - 11.1 min (flow to global placement 483 s)
+     - otherwise idle machine
+   * - d64d629
+     - 12
+     - 13.0 min
+     - 4 threads beside an 8-thread release run
+   * - 6d463a6
+     - 10
+     - 12.6 min
+     -
+   * - 07e7152
+     -
+     - 12.1 min
+     - 4 threads beside an 8-thread release run
+   * - 11aa30b
+     -
+     - 10.8 min (flow to global placement 480 s)
+     - otherwise idle machine
+   * - 0640cea
+     -
+     - 9.4 min (flow to global placement 410 s)
+     -
+   * - 568d233
+     -
+     - 11.1 min
+     - 4 threads beside an 8-thread run
 
 Sign-off run
 ------------
 
-``make signoff`` builds release 1.1's stages from the checkout to GDS (synthesis, floorplan, placement with scan, clock tree, global and detailed route, hold ECO, final and GDS) and its views, then the patched copy, its synthesis, the phase-step ECO stage and the ECO's views. ``scripts/signoff.sh`` then runs, for each configuration, the whole ``signoff run`` in both modes, the scan flush through every chain of the final netlist, the four-state reset check (on the patched RTL for the ECO), the targets script on the final database and the read-back of the views. It prints one line a step with its time and both sign-off verdicts, and fails unless every step passes and each verdict is PASS or OPEN. For release 1.1 alone it took 88 minutes on 8 threads in run r09 on an otherwise idle machine (detailed route 39 minutes, the views 15.5 and ``scripts/signoff.sh`` 13.5, of which the sign-off run took 10), and 113 minutes in run r13 beside other runs. ``SIGNOFF_ARGS=--record make signoff`` renews ``runs/signoff.csv``, which is then committed, and ``signoff run CONFIG --release`` on the same build judges the recorded figures and the lock as well.
+``make signoff`` builds every stage from the checkout to GDS (synthesis, floorplan, placement with scan, clock tree, global and detailed route, hold repair, final and GDS) and the views. The flow implements against ``flow/constraints/func_1125.sdc``. ``scripts/signoff.sh`` then runs these steps on the one layout:
+
+1. the whole ``signoff run`` of ``signoff/yaqui_dds.toml`` (941 ps) in both modes
+2. the whole ``signoff run`` of ``signoff/yaqui_dds_1125.toml`` (888 ps) in both modes, on the same results folder (``build/flow/results``)
+3. the scan flush through every chain of the final netlist
+4. the four-state reset check
+5. the targets script on the final database at 941 ps
+6. the targets script again at 888 ps (``TARGETS_SDC=flow/constraints/func_1125.sdc``)
+7. the read-back of the views
+
+Both configurations read ``flow/constraints/shift.sdc`` in ``shift``, since scan shift is 100 MHz in both grades. The script prints one line a step with its time and both sign-off verdicts, and fails unless every step passes and each verdict is PASS or OPEN. The time of the current form has not been measured. For release 1.1 alone the earlier form took 88 minutes on 8 threads in run r09 on an otherwise idle machine (detailed route 39 minutes, the views 15.5 and ``scripts/signoff.sh`` 13.5, of which the sign-off run took 10), and 113 minutes in run r13 beside other runs. Run r15 of release 1.2, which also built and judged the ECO, took 187 minutes beside other runs. ``SIGNOFF_ARGS=--record make signoff`` renews ``runs/signoff.csv``, which is then committed, and ``signoff run CONFIG --release`` on the same build judges the recorded figures and the lock as well.
 
 Not run
 -------
 
-The sign-off runs of each release (``make signoff`` from a fresh clone, then ``signoff run --release`` on the same build) ran every check of ``signoff``, and four had nothing to judge: ``frozen`` in release 1.1's configuration (it freezes nothing; the ECO's configuration freezes ports, pins, pin order, outline, placement and clock tree against release 1.1's final database, and lists the 950 cells that the ECO removes), ``antenna`` (the kit has no antenna rules), ``rebuilt`` (no view is rebuilt from another) and ``levels`` (one flat level). ``faults`` had nothing to judge either, because no fault is planted in a copy of the project, and ``record`` is judged by the ``--release`` run against the figures that the first run wrote to ``runs/signoff.csv``. The checks that ran left these parts out, as their notes say:
+The sign-off runs of each release (``make signoff`` from a fresh clone, then ``signoff run --release`` on the same build) ran every check of ``signoff``, and four had nothing to judge: ``frozen`` (neither configuration freezes anything, while release 1.2's ECO configuration froze ports, pins, pin order, outline, placement and clock tree against release 1.1's final database), ``antenna`` (the kit has no antenna rules), ``rebuilt`` (no view is rebuilt from another) and ``levels`` (one flat level). ``faults`` had nothing to judge either, because no fault is planted in a copy of the project, and ``record`` is judged by the ``--release`` run against the figures that the first run wrote to ``runs/signoff.csv``. The checks that ran left these parts out, as their notes say:
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +215,7 @@ The sign-off runs of each release (``make signoff`` from a fresh clone, then ``s
    * - Check
      - Left out or estimated
    * - ``equiv``, ``rtl``
-     - compared with ``scan_en`` and ``test_mode`` at 0 only, so the scan outputs are not compared; in ``rtl`` 20 of 24,042 compare points in release 1.1 (21 of 21,962 in release 1.0, 22 of 24,042 in release 1.2), the L1 square registers, rest on 20,000 random cycles, not on a proof. The ECO's ``equiv`` compares its netlist with a new synthesis of the patched RTL, whose structure differs everywhere, and proved the L1 square registers only with ``patience = 4``
+     - compared with ``scan_en`` and ``test_mode`` at 0 only, so the scan outputs are not compared; in ``rtl`` 20 of 24,042 compare points in release 1.1 (21 of 21,962 in release 1.0, 22 of 24,042 in release 1.2), the L1 square registers, rest on 20,000 random cycles, not on a proof. In release 1.2 the ECO's ``equiv`` compared its netlist with a new synthesis of the patched RTL, whose structure differs everywhere, and proved the L1 square registers only with ``patience = 4``
    * - ``crossings``
      - ``shift`` mode only shifts the chains and was not searched; the reset's crossing in ``shift`` is listed with a reason and not verified
    * - ``drc``
@@ -188,4 +227,4 @@ The sign-off runs of each release (``make signoff`` from a fresh clone, then ``s
    * - ``routing``
      - nets with a non-default rule were held to the technology LEF's spacing, not to that rule's
 
-The project's own scripts leave these parts out. The scan flush checks shifting only, with zero delays and no capture cycle. The four-state check starts from all unknowns and runs one short sequence. The model and the bench share the specification, so a fault in the specification itself is not found by comparing them. The clock gating that saves power is seen by no bench run (a gate stuck open changes no output), only by the power figure of the sign-off run.
+The project's own scripts leave these parts out. The views are read back at 941 ps only. The scan flush checks shifting only, with zero delays and no capture cycle. The four-state check starts from all unknowns and runs one short sequence. The model and the bench share the specification, so a fault in the specification itself is not found by comparing them. The clock gating that saves power is seen by no bench run (a gate stuck open changes no output), only by the power figure of the sign-off run.

@@ -27,6 +27,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
+  -macro_clustering_size $clock_gate_cluster_size \
+  -macro_clustering_max_diameter $clock_gate_cluster_diameter \
   -repair_clock_nets
 
 # leaf buffers of the ungated tree, those whose nets reach flop clock pins

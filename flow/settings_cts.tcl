@@ -11,6 +11,13 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set sram_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
+# The tree builder gives the register-group clock gates a tree of their own and then delays
+# the register tree at its root to match the gated branches. Its default groups of up to 4
+# gates within 84 um left leaf wires of about 150 um and late gated branches: in run r16 the
+# mean register arrival at SS after the tree was 292.9 ps, with 14 delay buffers at the root,
+# and 270.8 ps with 12 for groups of up to 8 gates within 30 um.
+set clock_gate_cluster_size 8
+set clock_gate_cluster_diameter 30
 set setup_margin 10
 set hold_margin 10
 # leaves later than this after the mean register arrival at slow get their own branch buffer,

@@ -318,10 +318,13 @@ def clock_tree(netlist):
     return tree, loads, gated
 
 
+SLOT_COUNTERS = ["u_gate_io", "u_cmd", "u_context_rf", "u_sum", "u_hb1", "u_hb2"]
+
+
 def register_tag(name):
     if match := re.match(r"g_lane\[(\d+)\]\.u_lane\.(.+)$", name):
         lane, field = int(match.group(1)), match.group(2)
-        if re.fullmatch(r"l0(\[\d+\])?_reg", field):
+        if re.fullmatch(r"l0(_\w+?)?(\[\d+\])?_reg", field):
             return ("lane", lane, 0)
         if stage := re.fullmatch(r"l([1-7])_\w+?(\[\d+\])?_reg", field):
             return ("lane", lane, int(stage.group(1)))
@@ -332,6 +335,13 @@ def register_tag(name):
         fail(f"the register {name} has no lane stage")
     if match := re.match(r"u_context_rf\.g_lane\[(\d+)\]\.g_row\[\d+\]\.(phase|env_pos|active)(\[\d+\])?_reg$", name):
         return ("writeback", int(match.group(1)))
+    # the slot counters sit in the top level, one for each unit in the order of its region,
+    # and synthesis numbers their bits two to a counter
+    if match := re.match(r"slot_q\[(\d+)\]_reg$", name):
+        index = int(match.group(1)) // 2
+        if index >= len(SLOT_COUNTERS):
+            return ("lane", index - len(SLOT_COUNTERS), 0)
+        return ("unit", SLOT_COUNTERS[index])
     return ("unit", name.split(".")[0] if "." in name else "top")
 
 

@@ -212,7 +212,7 @@ proc worst_slack_to {sources sinks} {
 }
 
 set sources [get_cells -quiet u_context_rf.*]
-set sinks [get_cells -quiet {g_lane[*].u_lane.l0[*]_reg}]
+set sinks [get_cells -quiet {g_lane[*].u_lane.l0_*_reg}]
 set slack [worst_slack_to $sources $sinks]
 target read_port_slack_ps $slack >=[format %g $minimum_slack] [expr {$slack ne "-" && $slack >= $minimum_slack}]
 if {$slack ne "-"} {
@@ -223,7 +223,7 @@ if {$slack ne "-"} {
   note "worst read-port path in $path_file"
 }
 foreach lane {0 1 2 3} {
-  set slack [worst_slack_to $sources [get_cells -quiet [format {g_lane[%d].u_lane.l0[*]_reg} $lane]]]
+  set slack [worst_slack_to $sources [get_cells -quiet [format {g_lane[%d].u_lane.l0_*_reg} $lane]]]
   target read_port_slack_lane${lane}_ps $slack >=[format %g $minimum_slack] [expr {$slack ne "-" && $slack >= $minimum_slack}]
 }
 
