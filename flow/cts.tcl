@@ -23,12 +23,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The tree builder evens out its branches with dummy loads, which in run r17 were 311
+# inverters and buffers, 37 um2 that switch every cycle. Without them the mean arrival and
+# its spread stayed within 3 ps, so the tree is built without.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -macro_clustering_size $clock_gate_cluster_size \
   -macro_clustering_max_diameter $clock_gate_cluster_diameter \
+  -dont_use_dummy_load \
   -repair_clock_nets
 
 # leaf buffers of the ungated tree, those whose nets reach flop clock pins
