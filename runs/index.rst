@@ -166,3 +166,23 @@ Every run of the flow that decided something, in order. Slacks are at the slow c
      - 0 judged (156 of the ECO's 157 windows in 24 draws)
      - 13,095
      - ``r15-release.rst``
+   * - r16
+     - ecf33f9
+     - clock tree at 888 ps with release 1.2's function in the RTL; failing groups ranked at placement (-184.6 ps)
+     - -1.4
+     - -1.4
+     - +9.0
+     - 
+     - 
+     - 13,177
+     - ``r16-first-placement-888.rst``
+   * - r17
+     - 2f591eb, 7abdba2
+     - clock tree at 888 ps of four builds of the new RTL (ABC target, phase-adder module, gate grouping); build f
+     - -1.0
+     - -1.0
+     - +10.0
+     - 
+     - 
+     - 13,057
+     - ``r17-rtl-888-trials.rst``
