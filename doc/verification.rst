@@ -55,7 +55,7 @@ The generator plans every step of ``phase_step`` in its tone's L1 cycle and fail
 Mutants
 -------
 
-``signoff`` draws 30 mutants over all modules and 20 in control logic. The runs catch 28 of the 30 and all 20 (commit 3276563). On the RTL of release 1.1 the default draw is the same over all modules, and in control logic it catches 19 of 20; the survivor is listed below with the two of release 1.0. Three other draws (``--seed 2`` and ``--seed 3``, and the draw before the sweep run) left no survivor that an input can expose. The survivors of the default draw change no output, for the reasons below, and the tool's proof did not finish within its minute:
+``signoff`` draws 30 mutants over all modules and 20 in control logic. On the RTL of release 2.0 (commit 2abfe19, CI) the runs cover 100% of 493 lines and 218 branches, and the default draw catches 27 of 30 and 19 of 20, with the survivors of release 1.1 and one in a lane's slot counter, listed below. The runs catch 28 of the 30 and all 20 (commit 3276563). On the RTL of release 1.1 the default draw is the same over all modules, and in control logic it catches 19 of 20; the survivor is listed below with the two of release 1.0. Three other draws (``--seed 2`` and ``--seed 3``, and the draw before the sweep run) left no survivor that an input can expose. The survivors of the default draw change no output, for the reasons below, and the tool's proof did not finish within its minute:
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +66,8 @@ Mutants
      - ``l6_sin`` is used only in products with ``l6_amp_env``, which resets on the same edge, so the products are zero either way. From the next edge ``l6_sin`` loads from the cleared L5 registers in both designs.
    * - lane 1, held point of slot 3, the term ``!l1_active && valid`` of the gate enable stuck at 1
      - The slot then loads whenever its tone is at L2. After a held point is used the slot loads valid = 0, so the tone's next read at an odd point of that word goes to the SRAM instead of the slot. The word cannot change while the tone stays active, so the point is the same. Only the SRAM's clock edges differ.
+   * - lane 2's slot counter, bit 1 stuck at 1 (release 2.0, where each lane counts the slot itself)
+     - The lane's L1 lookup and its one-hot L2 row both come from that counter, so slots 0 and 2, and 1 and 3, share a held point. A tone then finds its slot cleared or loaded by the other tone and reads the SRAM instead, or finds a point of the same word, which equals the SRAM because no point write runs while a tone is active. Only the SRAM's clock edges differ, and the testbench, which is locked for this release, sees the ports only.
    * - lane 3, ``cos_terms``, bit 4 of row 1 stuck at 0 before the first sum
      - Row 1 is always the sine table value, because the negated step is odd. The stuck bit moves the compressor total by 16, but over all 864 table addresses at which that bit is set, the low 20 bits of the total lie at least 225 away from a rounding boundary, so the rounded cosine never changes.
 

@@ -4,8 +4,9 @@
 # applies to the unextracted database. Hold: every endpoint whose hold slack at either
 # corner lies under a target has the buffers and inverters that drive it, nearest first,
 # swapped from LVT or SLVT to the RVT cell of the same footprint, until its slack reaches the
-# target. A swap keeps every pin and wire where it was, so nothing is routed again. A swap
-# that costs setup below zero is taken back. The stage fails if any setup or hold slack is
+# target. Setup: the endpoints under a target at SS get their worst path's cells swapped to
+# SLVT in the same way (see below). A swap keeps every pin and wire where it was, so nothing is
+# routed again. A hold swap that costs setup below zero is taken back. The stage fails if any setup or hold slack is
 # negative afterwards; slew misses are written to its report and left to sign-off.
 source flow/setup.tcl
 source flow/reports.tcl
@@ -113,6 +114,90 @@ foreach name [dict keys $endpoints] {
   }
 }
 puts $report "cells swapped          $swaps"
+close $report
+
+# Setup: every endpoint whose setup slack at SS lies under a target has the cells of its worst
+# path, nearest the endpoint first, swapped from LVT or RVT to the SLVT cell of the same
+# footprint, until its slack reaches the target. A swap that takes the block's worst hold
+# under its floor is taken back.
+proc setup_slack {pin} {
+  set paths [find_timing_paths -to $pin -path_delay max -scenes slow]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc worst_hold {} {
+  return [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
+}
+
+# the logic cells of the worst path into a pin, nearest the endpoint first
+proc setup_path_cells {pin} {
+  set path [lindex [find_timing_paths -to $pin -path_delay max -scenes slow] 0]
+  set cells {}
+  foreach point [get_property $path points] {
+    set driver [get_property $point pin]
+    if {[get_property $driver direction] ne "output" || [get_cells -quiet -of_objects $driver] eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lappend cells $inst
+  }
+  return [lreverse $cells]
+}
+
+set hold_floor [expr {min($eco_hold_target, [worst_hold])}]
+set setup_endpoints {}
+foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $eco_setup_target \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  lappend setup_endpoints [get_full_name [get_property $path endpoint]]
+}
+
+set report [open $out/reports/eco_setup.txt w]
+puts $report "setup target           $eco_setup_target ps at slow"
+puts $report "hold floor             [format %.1f $hold_floor] ps"
+puts $report "endpoints under it     [llength $setup_endpoints]"
+set setup_swaps 0
+foreach name $setup_endpoints {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts $report "  $name: an output port, left to its budget"
+    continue
+  }
+  set before [setup_slack $pin]
+  set done {}
+  foreach inst [lrange [setup_path_cells $pin] 0 [expr {$eco_setup_depth - 1}]] {
+    if {[setup_slack $pin] >= $eco_setup_target} {
+      break
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base vt]} {
+      continue
+    }
+    set faster [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$faster eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $faster
+    if {[worst_hold] < $hold_floor} {
+      $inst swapMaster [$db findMaster $master]
+      continue
+    }
+    lappend done "[$inst getName] $master -> [$faster getName]"
+    lappend swap_lines [list eco_swap [$inst getName] [$faster getName]]
+    incr setup_swaps
+  }
+  puts $report [format "  %s: %.1f ps -> %.1f ps" $name $before [setup_slack $pin]]
+  foreach line $done {
+    puts $report "    $line"
+  }
+}
+puts $report "cells swapped          $setup_swaps"
 close $report
 
 # slew is not mended here: the report lists what sign-off will find

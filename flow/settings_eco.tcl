@@ -7,3 +7,10 @@
 set eco_hold_target 3.0
 set eco_hold_depth 3
 
+# Setup endpoints under this many ps at SS, extracted from the routed wires, get the cells of
+# their worst path swapped to SLVT, at most this many cells back from the endpoint. Sign-off's
+# own extraction read the worst setup path 8.2 ps worse than this stage's in run r13 (+8.3
+# against +16.5 ps), so the target leaves 12 ps. In run r18 the routed layout had -0.2 ps at
+# 888 ps here.
+set eco_setup_target 12.0
+set eco_setup_depth 12
