@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Yaqui-DDS is delivered as one flat hard macro with a single clock. Release 2.0, now in preparation, is one layout built from the RTL and signed off at two speed grades, 1.0625 GHz (941 ps) and 1.125 GHz (888 ps). The flow implements it against the 888 ps constraints, so the 941 ps grade has margin beyond its own. These notes give what the controller's top level needs in order to place, connect, time and power the block. The port behaviour is in the interface description and the timing of the internal pipeline in the specification. Release 2.0 is not yet signed off, so every measured figure below belongs to the earlier release and run named with it.
+Yaqui-DDS is delivered as one flat hard macro with a single clock. Release 2.0 is one layout built from the RTL and signed off at two speed grades, 1.0625 GHz (941 ps) and 1.125 GHz (888 ps). The flow implements it against the 888 ps constraints, so the 941 ps grade has margin beyond its own. These notes give what the controller's top level needs in order to place, connect, time and power the block. The port behaviour is in the interface description and the timing of the internal pipeline in the specification. Each measured figure below names its run and release.
 
 Placement and pins
 ------------------
@@ -32,7 +32,7 @@ The macro is a 2:1 rectangle with its long edges north and south: a die of 228.9
 Timing at the boundary
 ----------------------
 
-Every port budget counts from the mean clock arrival at the block's registers, in both grades. The top level owns the rest of each period. To balance its own tree with the block's, the top level should take that mean arrival as the insertion delay behind the ``clk`` pin. In run r13 (release 1.1) the mean arrival, from the ``clk`` pin to the register clock pins, was 273.6 ps at SS, 202.8 ps at TT and 162.7 ps at FF, and the port registers lay within 31.1, 23.1 and 19.1 ps of it. Release 1.1's clock gates made the tree later than release 1.0's (249.8, 186.6 and 150.4 ps in run r10), so a top level balanced to release 1.0 must move its insertion for the block by about 24 ps at SS. Release 1.2 (run r15) kept the clock tree of release 1.1: 274.1, 203.1 and 162.9 ps, with the port registers within 31.0, 23.1 and 19.2 ps.
+Every port budget counts from the mean clock arrival at the block's registers, in both grades. The top level owns the rest of each period. To balance its own tree with the block's, the top level should take that mean arrival as the insertion delay behind the ``clk`` pin. In run r13 (release 1.1) the mean arrival, from the ``clk`` pin to the register clock pins, was 273.6 ps at SS, 202.8 ps at TT and 162.7 ps at FF, and the port registers lay within 31.1, 23.1 and 19.1 ps of it. Release 1.1's clock gates made the tree later than release 1.0's (249.8, 186.6 and 150.4 ps in run r10), so a top level balanced to release 1.0 must move its insertion for the block by about 24 ps at SS. Release 1.2 (run r15) kept the clock tree of release 1.1: 274.1, 203.1 and 162.9 ps, with the port registers within 31.0, 23.1 and 19.2 ps. Release 2.0 (run r19) has 251.7, 186.7 and 149.8 ps, with the port registers within 24.5, 18.7 and 17.2 ps, the same in both grades, so a top level balanced to release 1.2 must move its insertion for the block by about 22 ps earlier at SS.
 
 .. list-table::
    :header-rows: 1
@@ -60,11 +60,11 @@ Every port budget counts from the mean clock arrival at the block's registers, i
 
 Scan shift runs at 100 MHz (10 ns) in both grades, and the scan and test ports then have 40% of the period outside the block.
 
-The block's hold slack at FF is small. In run r15 (release 1.2) the worst path was +5.2 ps (lane 1's held-point word register to its SRAM's chip enable), after the 8 ps hold uncertainty (release 1.1: +6.9 ps on a scan link in lane 0, release 1.0: +2.6 ps). The block leaves no further margin for a top level that times it flat with its own extraction, where hold inside a block can read a few picoseconds worse than in the block alone, so such a top level should check the block's internal hold paths at FF rather than rely on this figure.
+The block's hold slack at FF is small. In run r19 (release 2.0) the worst path is +2.8 ps in both grades, on the scan input of a register of the first filter fed from the second filter. In run r15 (release 1.2) the worst path was +5.2 ps (lane 1's held-point word register to its SRAM's chip enable), after the 8 ps hold uncertainty (release 1.1: +6.9 ps on a scan link in lane 0, release 1.0: +2.6 ps). The block leaves no further margin for a top level that times it flat with its own extraction, where hold inside a block can read a few picoseconds worse than in the block alone, so such a top level should check the block's internal hold paths at FF rather than rely on this figure.
 
 ``rst_n`` is asynchronous. It may fall at any time and must stay low for at least 8 rising edges of ``clk``; the block releases it internally on a clock edge. ``scan_en`` and ``test_mode`` must be held at 0 in mission mode.
 
-The context file, the largest register group, held 7,551 cells and 1,165.4 um2 of cell area in runs r13 and r15, and its worst read-port slack was +547.1 ps at SS at 941 ps in release 1.2 (extracted, lane 3, against +548.6 ps in release 1.1), so the file did not limit the clock. Release 2.0 adds phase and frequency between the file and the L0 register (specification, Lane pipeline) and so spends part of that slack.
+The context file, the largest register group, held 7,551 cells and 1,165.4 um2 of cell area in runs r13 and r15, and its worst read-port slack was +547.1 ps at SS at 941 ps in release 1.2 (extracted, lane 3, against +548.6 ps in release 1.1), so the file did not limit the clock. Release 2.0 adds phase and frequency between the file and the L0 register (specification, Lane pipeline). In run r19 the file holds 7,551 cells and 1,165.7 um2, and its read ports, now through that adder, have +137.7 ps at 941 ps and +84.7 ps at 888 ps (extracted, SS, lane 3).
 
 Use
 ---
@@ -94,7 +94,7 @@ The flags are timed against ``dac_data`` in clock cycles, as the specification d
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its grid has M1 and M2 rails, narrow M7 risers, and a mesh of M8 straps (2.0 um at a 6.48 um pitch for each net, east to west) and M9 straps (2.0 um at a 6.48 um pitch for each net, north to south). The M9 straps are the block's supply pins, and the M8 straps end at the east and west die edges. The controller's grid must join the block where these straps meet the die edge: the 136 M9 ends on the north and south edges and the 68 M8 ends on the east and west edges, whose coordinates are the power sources in both sign-off configurations. The static drop limit of 2.5% per rail is judged inside the block from those points, so any drop in the controller's grid up to them comes on top. The analysis counts each SRAM at about 4.8 mW (the specification's 1.8 mW plus the macro's own clock energy). Sign-off holds the block to at most 50.2 mW at TT on the sustained workload in the 941 ps grade and 52.7 mW in the 888 ps grade. The second goal is the first at the same energy a cycle, (50.2 - 7.86) x 941 / 888.9 + 7.86, with the 7.2 mW SRAM allowance and 0.66 mW of leakage held fixed. In run r13 (release 1.1) the block drew 49.1 mW at TT on that workload, and the drop was 1.41% on VDD and 1.35% on VSS (release 1.0: 55.8 mW, 1.87% and 1.27%). Run r15 (release 1.2) drew 49.3 mW with the same drop. These figures are estimates, because the SRAM has a typical model only. The SRAM clocks are gated by their chip enables, so the block's power depends on its use: an SRAM is clocked only for a tone's read of a new word and for the two cycles of an envelope point write, and about half the cycles clock it when all 16 tones play.
+The block has one supply pair, ``VDD`` and ``VSS``. Its grid has M1 and M2 rails, narrow M7 risers, and a mesh of M8 straps (2.0 um at a 6.48 um pitch for each net, east to west) and M9 straps (2.0 um at a 6.48 um pitch for each net, north to south). The M9 straps are the block's supply pins, and the M8 straps end at the east and west die edges. The controller's grid must join the block where these straps meet the die edge: the 136 M9 ends on the north and south edges and the 68 M8 ends on the east and west edges, whose coordinates are the power sources in both sign-off configurations. The static drop limit of 2.5% per rail is judged inside the block from those points, so any drop in the controller's grid up to them comes on top. The analysis counts each SRAM at about 4.8 mW (the specification's 1.8 mW plus the macro's own clock energy). Sign-off holds the block to at most 50.2 mW at TT on the sustained workload in the 941 ps grade and 52.7 mW in the 888 ps grade. The second goal is the first at the same energy a cycle, (50.2 - 7.86) x 941 / 888.9 + 7.86, with the 7.2 mW SRAM allowance and 0.66 mW of leakage held fixed. In run r13 (release 1.1) the block drew 49.1 mW at TT on that workload, and the drop was 1.41% on VDD and 1.35% on VSS (release 1.0: 55.8 mW, 1.87% and 1.27%). Run r15 (release 1.2) drew 49.3 mW with the same drop. Release 2.0 (run r19) draws 49.17 mW at 941 ps and 51.64 mW at 888 ps, with drops of 1.84% and 1.07% at 941 ps and 1.94% and 1.13% at 888 ps on VDD and VSS. These figures are estimates, because the SRAM has a typical model only. The SRAM clocks are gated by their chip enables, so the block's power depends on its use: an SRAM is clocked only for a tone's read of a new word and for the two cycles of an envelope point write, and about half the cycles clock it when all 16 tones play.
 
 Hand-off views
 --------------
@@ -136,7 +136,7 @@ The ``func`` budgets count from the register nearest the block's mean clock arri
 Releases
 --------
 
-Release 2.0 is in preparation and not yet signed off. ``make signoff`` builds its one layout from the RTL and judges it in both grades, by ``signoff/yaqui_dds.toml`` at 941 ps and ``signoff/yaqui_dds_1125.toml`` at 888 ps, which read the same results folder. Its RTL was changed for 888 ps without adding a stage, so every port signal keeps its cycle.
+Release 2.0 is signed off at both grades by run r19 (see the README for its commit). ``make signoff`` builds its one layout from the RTL and judges it in both grades, by ``signoff/yaqui_dds.toml`` at 941 ps and ``signoff/yaqui_dds_1125.toml`` at 888 ps, which read the same results folder. Its RTL was changed for 888 ps without adding a stage, so every port signal keeps its cycle.
 
 Release 1.2 is commit 0b4f93d, tagged v1.2, and can still be built from that commit. It added ``TONE_PHASE_STEP`` to release 1.1 as an ECO on release 1.1's final layout, with a sign-off configuration of its own that froze ports, pins, outline, placement and clock tree against release 1.1's database. Run r15, one ``make signoff`` from a fresh clone of commit 3d2763e, passed the whole ``signoff`` run of both configurations with SIGNOFF PASS, and ``signoff run --release`` of each at 0b4f93d passed. Its views came from the ECO's final layout by the same rules as release 1.1's. The abstract was byte for byte that of release 1.1, so a top level placed with release 1.1 needed no change of floorplan, pins or power connection, while the GDS, netlist, SPEF and timing models changed. The DRC deck ran in 24 draws on the ECO's layout and reached 156 of the 157 windows where the ECO added or removed a cell or changed a net's routing. The other one holds only 6 rerouted nets. The run is recorded in "Run r15: release 1.2, the phase-step ECO".
 

@@ -400,7 +400,7 @@ Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. In the RTL ``s
 Size and margins
 ----------------
 
-The plan estimated 53,500 cells. The first synthesis (run r01, commit 033fac0) gave 78,398 cells, 12,535 um2 with the four SRAMs, and the planned size was corrected to it. The restructured lane of commit c6f1867, mapped with a delay target for ABC (run r03, commit ecaa1c7), gives 72,309 cells. Each lane maps to about 12,700 cells, because every wide product is split over two stages and every register resets, while the context file, with 4:1 read muxes, maps to 7,781 cells rather than the 17,000 estimated for 16:1 muxes. The specification's ceiling of 107,000 cells leaves 37% of margin. The held envelope points and the clock gates of release 1.1 add 1,139 cells at synthesis (73,444 in run r13, 11,951 um2 with the SRAMs), most of them the 656 held-point flops of the four lanes, and the final layout holds 75,855 cells with 10,148 um2 of cell area, 53.8% of the core with the SRAMs.
+The plan estimated 53,500 cells. The first synthesis (run r01, commit 033fac0) gave 78,398 cells, 12,535 um2 with the four SRAMs, and the planned size was corrected to it. The restructured lane of commit c6f1867, mapped with a delay target for ABC (run r03, commit ecaa1c7), gives 72,309 cells. Each lane maps to about 12,700 cells, because every wide product is split over two stages and every register resets, while the context file, with 4:1 read muxes, maps to 7,781 cells rather than the 17,000 estimated for 16:1 muxes. The specification's ceiling of 107,000 cells leaves 37% of margin. The held envelope points and the clock gates of release 1.1 add 1,139 cells at synthesis (73,444 in run r13, 11,951 um2 with the SRAMs), most of them the 656 held-point flops of the four lanes, and the final layout holds 75,855 cells with 10,148 um2 of cell area, 53.8% of the core with the SRAMs. The RTL of release 2.0, with the phase step and the changes for 888 ps, gives 73,664 cells and 11,979 um2 with the SRAMs at synthesis, and its final layout holds 76,283 cells with 10,174.5 um2 of cell area, 53.91% of the core (run r19).
 
 .. list-table::
    :header-rows: 1

@@ -186,3 +186,13 @@ Every run of the flow that decided something, in order. Slacks are at the slow c
      - 
      - 13,057
      - ``r17-rtl-888-trials.rst``
+   * - r18
+     - 2abfe19, fe243fe
+     - whole sign-off from a fresh clone; stopped in the ECO stage at -0.2 ps (888 ps), resumed with the setup ECO; 941 ps PASS, 888 ps PASS but for the workload period (fixed in c72752f)
+     - +11.7
+     - 0
+     - +2.8
+     - 0
+     - 0 judged (default draw)
+     - 13,085
+     - ``r18-first-full-pass-888.rst``
