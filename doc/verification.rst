@@ -153,7 +153,7 @@ Continuous integration
 
 It ends with a line ``N passed, N failed``. The scan chains are stitched in the place stage, which CI does not run, so their checks run in ``make check-placed`` and in the scan flush of ``make signoff``.
 
-The times of ``.ci/run`` below were measured on a fresh clone with an empty ``build/`` and an empty home, at 8 threads unless noted. The two runs with 12 steps still carried release 1.2's ECO lane (its patched copy with its vectors, and its function check), which has since left CI. The current 10 steps have not been timed.
+The times of ``.ci/run`` below were measured on a fresh clone with an empty ``build/`` and an empty home, at 8 threads unless noted. The two runs with 12 steps still carried release 1.2's ECO lane (its patched copy with its vectors, and its function check), which has since left CI. The current 10 steps took 12.1 minutes at 4 threads on a fresh clone of commit 2abfe19, beside an 8-thread release run, with all 10 passed (the flow to global placement 449 s).
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +194,7 @@ The times of ``.ci/run`` below were measured on a fresh clone with an empty ``bu
 Sign-off run
 ------------
 
-``make signoff`` builds every stage from the checkout to GDS (synthesis, floorplan, placement with scan, clock tree, global and detailed route, hold repair, final and GDS) and the views. The flow implements against ``flow/constraints/func_1125.sdc``. ``scripts/signoff.sh`` then runs these steps on the one layout:
+``make signoff`` builds every stage from the checkout to GDS (synthesis, floorplan, placement with scan, clock tree, global and detailed route, the ECO stage for hold and setup, final and GDS) and the views. The flow implements against ``flow/constraints/func_1125.sdc``. ``scripts/signoff.sh`` then runs these steps on the one layout:
 
 1. the whole ``signoff run`` of ``signoff/yaqui_dds.toml`` (941 ps) in both modes
 2. the whole ``signoff run`` of ``signoff/yaqui_dds_1125.toml`` (888 ps) in both modes, on the same results folder (``build/flow/results``)
@@ -204,7 +204,7 @@ Sign-off run
 6. the targets script again at 888 ps (``TARGETS_SDC=flow/constraints/func_1125.sdc``)
 7. the read-back of the views
 
-Both configurations read ``flow/constraints/shift.sdc`` in ``shift``, since scan shift is 100 MHz in both grades. The script prints one line a step with its time and both sign-off verdicts, and fails unless every step passes and each verdict is PASS or OPEN. The time of the current form has not been measured. For release 1.1 alone the earlier form took 88 minutes on 8 threads in run r09 on an otherwise idle machine (detailed route 39 minutes, the views 15.5 and ``scripts/signoff.sh`` 13.5, of which the sign-off run took 10), and 113 minutes in run r13 beside other runs. Run r15 of release 1.2, which also built and judged the ECO, took 187 minutes beside other runs. ``SIGNOFF_ARGS=--record make signoff`` renews ``runs/signoff.csv``, which is then committed, and ``signoff run CONFIG --release`` on the same build judges the recorded figures and the lock as well.
+Both configurations read ``flow/constraints/shift.sdc`` in ``shift``, since scan shift is 100 MHz in both grades. The script prints one line a step with its time and both sign-off verdicts, and fails unless every step passes and each verdict is PASS or OPEN. Run r19 of release 2.0 took @R19TIME@ minutes on 8 threads, beside run r18's sign-off and the DRC draws. For release 1.1 alone the earlier form took 88 minutes on 8 threads in run r09 on an otherwise idle machine (detailed route 39 minutes, the views 15.5 and ``scripts/signoff.sh`` 13.5, of which the sign-off run took 10), and 113 minutes in run r13 beside other runs. Run r15 of release 1.2, which also built and judged the ECO, took 187 minutes beside other runs. ``SIGNOFF_ARGS=--record make signoff`` renews ``runs/signoff.csv``, which is then committed, and ``signoff run CONFIG --release`` on the same build judges the recorded figures and the lock as well.
 
 Not run
 -------
