@@ -196,3 +196,13 @@ Every run of the flow that decided something, in order. Slacks are at the slow c
      - 0 judged (default draw)
      - 13,085
      - ``r18-first-full-pass-888.rst``
+   * - r19
+     - fe243fe, c72752f
+     - whole sign-off of both grades with the views and their checks (sign-off steps run twice, the first stopped on a full disk), PASS at 941 ps with 49.17 mW and at 888 ps with 51.64 mW; ``--release`` PASS at 16fd016 (release 2.0)
+     - +11.7
+     - 0
+     - +2.8
+     - 0
+     - 0 judged (239 of 276 windows in 34 draws)
+     - 13,085
+     - ``r19-release.rst``
