@@ -200,15 +200,18 @@ if {$role eq "abstract"} {
 }
 
 set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
+set constraints flow/constraints/$mode.sdc
+set prefix $work/${mode}_$corner
 
-# the block's own flat timing in func at the corner
+# the block's own flat timing at the grade and corner
 if {$role eq "flat"} {
   read_corner_design $corner $results/final.odb
   read_spef $results/final.spef
   set ::clock_tree_built 1
-  read_sdc flow/constraints/func.sdc
-  write_figures $work/${corner}_flat.txt
-  set file [open $work/${corner}_flat.txt a]
+  read_sdc $constraints
+  write_figures ${prefix}_flat.txt
+  set file [open ${prefix}_flat.txt a]
   puts $file "reference [get_full_name [lindex [at_mean_arrival clk] 3]]"
   puts $file end
   close $file
@@ -246,7 +249,7 @@ dict for {name width} $widths {
   lappend declarations "  [dict get $directions $name] $range$name"
   lappend connections "    .$name\($name\)"
 }
-set netlist $work/${corner}_top.v
+set netlist ${prefix}_top.v
 set file [open $netlist w]
 puts $file "module yaqui_dds_top (\n[join $declarations ,\n]\n);\n  yaqui_dds u_block (\n[join $connections ,\n]\n  );\nendmodule"
 close $file
@@ -255,7 +258,7 @@ link_design yaqui_dds_top
 
 source $views/yaqui_dds_${corner}_reference.tcl
 source scripts/check_views.sdc
-write_figures $work/${corner}_top.txt
-set file [open $work/${corner}_top.txt a]
+write_figures ${prefix}_top.txt
+set file [open ${prefix}_top.txt a]
 puts $file end
 close $file
