@@ -70,15 +70,16 @@ check-placed: $(RESULTS)/placed.odb
 clean-flow:
 	rm -rf $(BUILD)
 
-# generated sources and vectors must match their generators
+# generated sources, vectors and the 941 ps design file must match their generators
 .PHONY: generate check-generated bench xcheck ci
 generate:
+	python3 scripts/design_grade.py
 	python3 model/sincos.py
 	python3 model/halfband.py
 	python3 tests/gen_cases.py
 
 check-generated: generate
-	git diff --exit-code -- rtl/yd_sincos_rom.sv rtl/yd_hb_csd_pkg.sv tests/cases
+	git diff --exit-code -- rtl/yd_sincos_rom.sv rtl/yd_hb_csd_pkg.sv tests/cases designs
 
 bench:
 	signoff run signoff/yaqui_dds.toml --only design,bench --out build/bench

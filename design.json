@@ -20,8 +20,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.888,
+      "target_ns": 0.888
     }
   ],
   "reset": {
@@ -63,7 +63,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "flow/constraints/func.sdc"
+      "flow/constraints/func_1125.sdc"
     ]
   },
   "goal": {

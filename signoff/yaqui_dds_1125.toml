@@ -38,8 +38,7 @@ figure = "power_mw"
 max = 52.7
 
 [power]
-# the bench runs its clock at 941 ps unless told otherwise, and the power is judged at this
-# grade's 888 ps
+# the sustained workload with the bench's clock at this grade's 888 ps
 workload = "test=workload +period_ns=0.888"
 # The controller's grid joins the block's m8 and m9 straps where they meet the die edge
 # (specification, Power grid), so the drop is judged from one point on each strap end.
