@@ -8,7 +8,7 @@ OPENROAD_COMMON := $(FLOW_COMMON) flow/setup.tcl flow/units.tcl flow/constraints
 
 INPUTS_synth := $(RTL) $(FLOW_COMMON) flow/synth.tcl flow/synth_report.tcl flow/setup.tcl flow/units.tcl
 INPUTS_floorplan := $(OPENROAD_COMMON) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl
-INPUTS_global_place := $(OPENROAD_COMMON) flow/global_place.tcl
+INPUTS_global_place := $(OPENROAD_COMMON) flow/global_place.tcl flow/control.tcl flow/spares.tcl
 INPUTS_place := $(OPENROAD_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl
 
 OPENROAD := openroad -exit -no_init -no_splash

@@ -9,4 +9,6 @@ set_placement_padding -global -left $cell_padding -right $cell_padding
 # workload's activity these draw 0.7 mW less than the buffers of synthesis, and 0.4 mW less
 # than the buffers that the place stage's repair adds to the same nets without them.
 global_placement -timing_driven -density $place_density
+source flow/spares.tcl
+
 write_db $results/global_placed.odb
