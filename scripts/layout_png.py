@@ -1,6 +1,7 @@
 """Placement picture of a DEF, cells coloured by unit under the M8 and M9 straps of the grid
-(python3 scripts/layout_png.py DEF PNG [WIDTH [START_DEF]]). Given the DEF that an ECO started
-from, the cells that are new, moved or resized are drawn black and the others paler."""
+(python3 scripts/layout_png.py DEF PNG [WIDTH [START_DEF]]). Spare cells are drawn black, each
+cluster inside a black box. Given the DEF that an ECO started from, the cells that are new,
+moved or resized are drawn black and the others paler."""
 
 import glob
 import os
@@ -23,6 +24,8 @@ UNITS = [
     (r"^u_hb1", (120, 120, 40)),
     (r"^u_hb2", (40, 90, 90)),
 ]
+SPARE = re.compile(r"^(spare_\w+_\d+)_[a-z0-9]+$")
+SPARE_MARK = 2.5
 OTHER = (170, 170, 170)
 MACRO = (60, 60, 60)
 
@@ -97,6 +100,7 @@ def main():
         bottom = height - int((y0 - die[1]) * scale)
         image[max(top, 0):max(bottom, top + 1), max(left, 0):right] = colour
 
+    spares = {}
     for x0, y0, x1, y1 in blockages:
         paint(x0, y0, x1, y1, np.array((225, 225, 235), dtype=np.uint8))
     for name, master, x, y, orient in cells:
@@ -116,6 +120,11 @@ def main():
                     colour = (255 - (255 - colour) * 0.45).astype(np.uint8)
                 else:
                     colour = np.array((0, 0, 0), dtype=np.uint8)
+        spare = SPARE.match(name)
+        if spare:
+            colour = np.array((0, 0, 0), dtype=np.uint8)
+            box = spares.get(spare.group(1), (x, y, x + w, y + h))
+            spares[spare.group(1)] = (min(box[0], x), min(box[1], y), max(box[2], x + w), max(box[3], y + h))
         paint(x, y, x + w, y + h, colour)
 
     # straps drawn see-through, so the cells under them stay visible
@@ -126,6 +135,17 @@ def main():
         bottom = max(top + 1, height - int((min(y0, y1) - wide / 2 - die[1]) * scale))
         area = image[max(top, 0):bottom, max(left, 0):right]
         area[:] = (area * 0.75 + np.array((40, 40, 40)) * 0.25).astype(np.uint8)
+
+    # a box round each spare cluster, one pixel wide, so that the small clusters can be found
+    black = np.array((0, 0, 0), dtype=np.uint8)
+    line = 1 / scale
+    for x0, y0, x1, y1 in spares.values():
+        left, right = x0 - SPARE_MARK, x1 + SPARE_MARK
+        bottom, top = y0 - SPARE_MARK, y1 + SPARE_MARK
+        paint(left, bottom, right, bottom + line, black)
+        paint(left, top - line, right, top, black)
+        paint(left, bottom, left + line, top, black)
+        paint(right - line, bottom, right, top, black)
     write_png(target, image)
 
 
