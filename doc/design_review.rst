@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Each row below is a fault that was shown with a failing case, and the fix that the specification now carries. Rows R1 to R8 come from the first review of the plan and rows N1 and N2 from a second one. Rows P1 to P5 come from the reviews of the power changes of release 1.1 (the held envelope point with gated SRAM clocks and rebroadcast copies, and the filter and gain registers that load only in their own cycle), each reviewed from the requirements, the specification and the change alone. Rows E1 to E5 come from the review of the plan of release 1.2, the ``TONE_PHASE_STEP`` command built as an ECO, and rows S1 to S4 from the review of its specification text, RTL patch and netlist plan, done the same way. Rows G1 to G5 come from the review of the plan of release 2.0, the 1.125 GHz speed grade built from the RTL in the same outline, and rows T1 onward from the review of its RTL changes, done the same way. The last column names the bench run (``+test=NAME``) or flow stage that shows the fix holding.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Each row below is a fault that was shown with a failing case, and the fix that the specification now carries. Rows R1 to R8 come from the first review of the plan and rows N1 and N2 from a second one. Rows P1 to P5 come from the reviews of the power changes of release 1.1 (the held envelope point with gated SRAM clocks and rebroadcast copies, and the filter and gain registers that load only in their own cycle), each reviewed from the requirements, the specification and the change alone. Rows E1 to E5 come from the review of the plan of release 1.2, the ``TONE_PHASE_STEP`` command built as an ECO, and rows S1 to S4 from the review of its specification text, RTL patch and netlist plan, done the same way. Rows G1 to G5 come from the review of the plan of release 2.0, the 1.125 GHz speed grade built from the RTL in the same outline, and rows T1 to T3 from the review of its RTL changes, done the same way. Rows F1 to F5 come from the review of the plan of release 2.1, the spare-cell fabric for metal-only changes, given the requirements, the specification, release 2.0's records and flow scripts, and the planned change. The last column names the bench run (``+test=NAME``) or flow stage that shows the fix holding.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +172,28 @@ The plan was reviewed against the requirements before design work began, by work
      - minor
      - The reset, tone-context and RTL freeze sections follow the RTL.
      - document change
+   * - F1
+     - A chained spare flop must be ``SDFHx1`` (0.365 um2), not ``DFFHQNx1``, because the scan swap runs before the spares exist and the stitch chains only scan flops. The tie repair of the place stage also makes one tie cell for each tied pin, 17 a cluster. Twenty clusters then add 32.9 um2 and take the final utilization from 53.91% to 54.05%, over the band's 54.0%, and a figure judged at placement misses the 66.5 um2 that the tree and hold repair added in run r18.
+     - serious
+     - One ``dont_touch`` tie cell a cluster, the flop as ``SDFHx1`` (0.948 um2 a cluster), 12 clusters, and the band judged on the final database, with a projection at placement that adds run r19's growth from that stage to the final layout.
+     - the targets script's ``spare_area_um2``, ``utilization_projected_pct`` (CI, global placement) and ``utilization_pct`` (final database)
+   * - F2
+     - With the spare gates ``dont_touch`` before the tie repair, the repair disconnects each tied pin and stops with ODB-0370 on a ``dont_touch`` instance. Setting the flag after the repair brings back one tie cell a pin, and a later metal-only change meets the same error when it reconnects a spare.
+     - serious
+     - The gates, the tie cell and its net are all ``dont_touch``, so the tie repair and timing repair leave the cluster alone, and a change that uses a spare clears its flag before reconnecting it.
+     - the place stage of every run from r20 on; the targets script's ``spare_faults``, which counts a spare without the flag or an input off its tie
+   * - F3
+     - CI runs the targets script on the global placement. A fabric made after that stage is absent from its database, so every control register lies farther than the stated distance from a cluster and the step fails on every landing.
+     - serious
+     - The spares are made and placed within the global placement stage, after global placement, so the database that CI checks holds them.
+     - the targets step of CI (``control_register_reach_um``)
+   * - F4
+     - A chained spare flop has SE on ``scan_en``, SI from the previous flop and QN to the next SI, so a rule of tied inputs and open outputs fails on each one, and tying SE and SI instead cuts the chain and fails the scan flush.
+     - moderate
+     - The flop has a rule of its own: D on the tie, SE on ``scan_en``, SI and QN chain links only, and no load other than the chain link.
+     - the targets script's ``spare_faults``; the scan flush through all eight chains
+   * - F5
+     - The phase-step enable into ``l1_base`` has +11.7 ps at SS at 888 ps, and one added LVT NAND2xp5 costs about 22 ps at SS before its wire, so a fix there falls to about -10 ps. A metal-only change cannot change a Vt, so no distance rule makes that path fixable in metal.
+     - moderate
+     - The targets script gives each control register group its setup slack less the delay of one spare gate and the wire to the nearest cluster and back (``fix_margin_*``), and the specification lists the groups where that is negative at 888 ps as fixable only by a change of base layers.
+     - the targets script at 888 ps on the final database (specification, Spare cells)

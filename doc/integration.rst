@@ -131,7 +131,12 @@ A Liberty arc has one delay. The clock-to-output arcs of ``yaqui_dds_CORNER.lib`
 
 The ``func`` budgets count from the register nearest the block's mean clock arrival, at its late arrival for ``-max`` and its early arrival for ``-min``. A top level that times the block by its model has only the ``clk`` pin, so it must count the budgets from that pin plus the arrival in ``yaqui_dds_CORNER_reference.tcl``. An input delay is then ``-reference_pin`` the instance's ``clk`` pin with the budget plus ``reference_late`` for ``-max`` and ``reference_early`` for ``-min``, and an output delay the budget less ``reference_late`` for ``-max`` and less ``reference_early`` for ``-min``. ``scripts/check_views.sdc`` applies them so.
 
-``make check-views`` reads the views back in this way and compares them with the block's own timing at 941 ps (Verification, Project checks). The 888 ps grade is not read back. On run r07 the models gave the block's worst setup and hold slack at every interface within 1.5 ps at all three corners. On the views of run r08's layout, written by commit 397781e, they agreed within 1.62 ps, inside the sign-off run of release 1.0 (run r10) within 1.33 ps, inside that of release 1.1 (run r13) within 1.55 ps and inside that of release 1.2 (run r15) within 1.63 ps, at all three corners. In each, the abstract's pins, supply straps and obstructions matched the layout.
+``make check-views`` reads the views back in this way and compares them with the block's own timing at 941 ps with ``func.sdc`` and at 888 ps with ``func_1125.sdc`` (Verification, Project checks). On release 2.0's layout (run r19) the models agreed with the flat timing within 1.68 ps at both grades and all three corners. On run r07 the models gave the block's worst setup and hold slack at every interface within 1.5 ps at all three corners. On the views of run r08's layout, written by commit 397781e, they agreed within 1.62 ps, inside the sign-off run of release 1.0 (run r10) within 1.33 ps, inside that of release 1.1 (run r13) within 1.55 ps and inside that of release 1.2 (run r15) within 1.63 ps, at all three corners. In each, the abstract's pins, supply straps and obstructions matched the layout.
+
+Spare cells
+-----------
+
+From release 2.1 the layout holds 12 clusters of spare cells for metal-only changes (specification, Spare cells). Their instances are named ``spare_GROUP_N_KIND`` (``spare_command_0_nand2``, for example), the tie cell of a cluster is ``spare_GROUP_N_tie`` and drives the net ``spare_GROUP_N_low``. The gates' outputs are open, and the netlist keeps them. A top-level flow that reads the block's netlist must not remove cells with unloaded outputs or tie cells, or a later metal-only change of the block has nothing to connect. The 12 spare flops are links of the scan chains, which hold 7,816 flops between them (release 2.0: 7,804). A metal-only change keeps the abstract, the pins and every cell in place, and gives a new GDS, netlist, SPEF and timing models.
 
 Releases
 --------

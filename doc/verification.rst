@@ -67,7 +67,7 @@ Mutants
    * - lane 1, held point of slot 3, the term ``!l1_active && valid`` of the gate enable stuck at 1
      - The slot then loads whenever its tone is at L2. After a held point is used the slot loads valid = 0, so the tone's next read at an odd point of that word goes to the SRAM instead of the slot. The word cannot change while the tone stays active, so the point is the same. Only the SRAM's clock edges differ.
    * - lane 2's slot counter, bit 1 stuck at 1 (release 2.0, where each lane counts the slot itself)
-     - The lane's L1 lookup and its one-hot L2 row both come from that counter, so slots 0 and 2, and 1 and 3, share a held point. A tone then finds its slot cleared or loaded by the other tone and reads the SRAM instead, or finds a point of the same word, which equals the SRAM because no point write runs while a tone is active. Only the SRAM's clock edges differ, and the testbench, which is locked for this release, sees the ports only.
+     - The lane's L1 lookup and its one-hot L2 row both come from that counter, so slots 0 and 2, and 1 and 3, share a held point. A tone then finds its slot cleared or loaded by the other tone and reads the SRAM instead, or finds a point of the same word, which equals the SRAM because no point write runs while a tone is active. Only the SRAM's clock edges differ, and the testbench, which is locked from release 2.0 on, sees the ports only. A design assertion on the counter would not catch it either, because mutants are simulated without assertions, so the survivor stays listed. The RTL of release 2.1 is release 2.0's, and the draw is the same.
    * - lane 3, ``cos_terms``, bit 4 of row 1 stuck at 0 before the first sum
      - Row 1 is always the sine table value, because the negated step is odd. The stuck bit moves the compressor total by 16, but over all 864 table addresses at which that bit is set, the low 20 bits of the total lie at least 225 away from a rounding boundary, so the rounded cosine never changes.
 
@@ -97,17 +97,17 @@ These checks are the project's own. Each was seen to fail on a bad input.
      - scan shift at 10 ns through all eight chains of the placed netlist, with length and polarity traced from the netlist and checked against the stitch report
      - a netlist with the SI pins of two flops in different chains swapped (chains 3 and 4 fail), and one with a flop's SE moved to ``cmd_valid`` (chain 4 fails)
    * - ``scripts/targets.sh``
-     - utilization within 2 points of 52%, the 2:1 outline, the SLVT share at most 32%, the context file's placed area and its worst read-port slack, and on a routed database the worst setup slack at SS and hold slack at SS and FF into the pre-add, command and context-phase registers (the phase-step paths and the write-back loop). Timing is read with ``func.sdc``, or with the file named by ``TARGETS_SDC``.
-     - DEF copies with five rows removed (aspect 2.025), 2,000 extra buffers (utilization 54.6%), 16,000 cells turned SLVT (35.3%), the context file renamed (its figures unmeasurable), and release 1.2's ECO database of trial r14 t9 with the SLVT cells of the four pre-adds swapped to LVT (pre-add setup -19.9 ps at SS)
+     - utilization within 2 points of 52% (on the global placement and the placed database also projected to the final layout), the 2:1 outline, the SLVT share at most 32%, the context file's placed area and its worst read-port slack, and on a routed database the worst setup slack at SS and hold slack at SS and FF into the pre-add, command and context-phase registers (the phase-step paths and the write-back loop). The spare cells by kind and group, with a failure where a cluster lacks a kind, a gate input is off its cluster's tie, a gate output has a load, the spare flop's D is off the tie, its SE is not reached from ``scan_en`` through buffers, its QN drives anything but scan inputs and ``scan_out``, a gate, tie cell or tie net lacks ``dont_touch``, or a control register lies over 30 um from a cluster; and the fix margin of each control group. Timing is read with ``func.sdc``, or with the file named by ``TARGETS_SDC``.
+     - DEF copies with five rows removed (aspect 2.025), 2,000 extra buffers (utilization 54.6%), 16,000 cells turned SLVT (35.3%), the context file renamed (its figures unmeasurable), and release 1.2's ECO database of trial r14 t9 with the SLVT cells of the four pre-adds swapped to LVT (pre-add setup -19.9 ps at SS). Copies of run r20's global placement, one fault each: a NAND2 input moved to a register output, an XOR2 output driving a scan input, the spare flop's QN driving a spare inverter, the flag taken off a tie net and a buffer, and the gate front end's cluster moved to the north-east corner (``spare_faults`` 3, 2, 4 and 2, and ``control_register_reach_um`` 53.2)
    * - ``scripts/check_power_sources.sh``
      - the feed points listed as ``power.sources`` in ``signoff/yaqui_dds.toml`` (or the configuration named) are the strap ends of the built grid, on the floorplan (CI) or on the final database. ``signoff/yaqui_dds_1125.toml`` lists the same points.
      - a floorplan drawn with run r06's M9 straps (4.32 um at 10.8 um): every listed M9 point differs and the check fails
    * - ``make check-generated``
-     - the sine table, CSD package and vectors equal their generators' output
-     - the sine table scale changed in its generator (the ROM and every vector file differ from the committed ones)
+     - the sine table, CSD package, vectors and the 941 ps design file (``designs/yaqui_dds.json``) equal their generators' output
+     - the sine table scale changed in its generator (the ROM and every vector file differ from the committed ones), and a bench run added to ``design.json`` alone (the copy differs)
    * - ``make check-views``
-     - the abstract's signal pins equal the layout's in shape, layer and edge, every M8 and M9 strap is a supply pin, and the obstructions cover exactly M1 to M7. At each corner and at 941 ps the timing models, as a black box under a top of one instance with the block's clock, budgets, driving cell and load, give the block's own worst setup and hold slack at the inputs and outputs of the ``cmd``, ``gate`` and ``dac`` interfaces within 1% or 2 ps, whichever is larger
-     - the fast models read in at the slow corner (every row, ``cmd_ready`` hold 150 ps under the flat figure), and run r07's views from the earlier flow (every row, 7 to 101 ps over the flat figures, and an abstract with the M8 straps only as slivers at the die edge and obstructions on M8, M9 and the implant layers)
+     - the abstract's signal pins equal the layout's in shape, layer and edge, every M8 and M9 strap is a supply pin, and the obstructions cover exactly M1 to M7. At each corner, at 941 ps with ``func.sdc`` and at 888 ps with ``func_1125.sdc``, the timing models, as a black box under a top of one instance with the block's clock, the grade's period and budgets, driving cell and load, give the block's own worst setup and hold slack at the inputs and outputs of the ``cmd``, ``gate`` and ``dac`` interfaces within 1% or 2 ps, whichever is larger
+     - the fast models read in at the slow corner (every row, ``cmd_ready`` hold 150 ps under the flat figure), run r07's views from the earlier flow (every row, 7 to 101 ps over the flat figures, and an abstract with the M8 straps only as slivers at the die edge and obstructions on M8, M9 and the implant layers), and on run r19's views a slow model with the setup arc of ``gate_sample[25]`` made 5 ps tighter (that row fails at both grades, -5.34 ps against a 2 ps limit)
 
 Continuous integration
 ----------------------
@@ -137,7 +137,7 @@ Continuous integration
      - an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an untied supply pin, a supply grid that is not connected
    * - targets
      - ``scripts/targets.sh`` on the global placement, at 941 ps
-     - utilization, 2:1 outline or SLVT share out of bounds, or a figure that cannot be measured
+     - utilization (as placed or projected), 2:1 outline or SLVT share out of bounds, a spare cluster that breaks its connection rules, a control register over 30 um from a cluster, or a figure that cannot be measured
    * - early sign-off
      - ``make early``, the early check of both configurations
      - a failed constraint or tap check at either grade
