@@ -206,3 +206,13 @@ Every run of the flow that decided something, in order. Slacks are at the slow c
      - 0 judged (239 of 276 windows in 34 draws)
      - 13,085
      - ``r19-release.rst``
+   * - r20
+     - 7b8d2ba
+     - spare-cell fabric placed (12 clusters, farthest control register 21.6 um); global route at 888 ps with no overflow; stopped in detailed routing to leave memory to r21
+     - +1.4
+     - 0
+     - +10.0
+     - 0
+     - 
+     - 13,088
+     - ``r20-spare-fabric.rst``
