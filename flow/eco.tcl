@@ -25,6 +25,12 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/eco.spef
 read_spef -corner slow $out/eco.spef
 read_spef -corner fast $out/eco.spef
+
+# The budgets count from the register nearest the mean clock arrival, which the constraints
+# pick when they are read. Read before the extraction they picked another register than
+# sign-off does, and in run r21 the scan input of chain 2 read more than 3 ps of hold here and
+# -1.0 ps at sign-off. They are read again on the extracted wires, as sign-off reads them.
+read_sdc $::flow_sdc
 write_corner_slack $out/reports/eco_before_corners.txt
 # the worst slews of the routed wires at each corner, before the ECO touches any cell
 foreach scene {slow fast} {

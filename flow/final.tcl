@@ -33,6 +33,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/final.spef
 read_spef -corner slow $results/final.spef
 read_spef -corner fast $results/final.spef
+read_sdc $::flow_sdc
 
 write_timing_reports final
 write_clock_reports final
