@@ -216,3 +216,13 @@ Every run of the flow that decided something, in order. Slacks are at the slow c
      - 
      - 13,088
      - ``r20-spare-fabric.rst``
+   * - r21
+     - 22a45a3
+     - whole sign-off from a fresh clone: every check of both grades passed but ``slack`` (hold -1.04 ps at SS on ``scan_in[2]``, which the ECO stage had timed from another reference register); project scripts passed
+     - +15.8
+     - 0
+     - -1.0
+     - 0
+     - 0 judged (default draw and 4 seeds)
+     - 13,088
+     - ``r21-first-release-attempt.rst``
