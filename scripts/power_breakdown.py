@@ -45,8 +45,9 @@ FLOW_UNITS = [
     ("input*", r"input\d+$"),
     ("output*", r"output\d+$"),
     ("other flow cells", r"(_\d+_|clone\d+)$"),
+    ("spare cells", r"spare_\w+_\d+_[a-z0-9]+$"),
 ]
-BUFFER_UNITS = {unit for unit, _ in FLOW_UNITS[1:]}
+BUFFER_UNITS = {unit for unit, _ in FLOW_UNITS[1:-1]}
 DESIGN_UNITS = ["u_context_rf", "u_sum", "u_hb1", "u_hb2", "u_gate_io", "u_cmd", "u_reset_sync", "SRAMs", "top"]
 
 GROUPS = ["clock buffers and inverters", "clock load cells", "clock gates", "registers, clock-gated",
