@@ -425,6 +425,10 @@ if {!$routed} {
   note "parasitics placement estimate on a routed database, extraction failed: $message"
 }
 
+# the budgets count from the register nearest the mean clock arrival, which the constraints
+# pick when they are read, so they are read again on the wires as sign-off reads them
+read_sdc $sdc
+
 # read-port slack
 # setup at ss from the context flops to the lane input registers, through the 4:1 read muxes
 set minimum_slack 0.0
