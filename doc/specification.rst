@@ -400,7 +400,7 @@ Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. In the RTL ``s
 Size and margins
 ----------------
 
-The plan estimated 53,500 cells. The first synthesis (run r01, commit 033fac0) gave 78,398 cells, 12,535 um2 with the four SRAMs, and the planned size was corrected to it. The restructured lane of commit c6f1867, mapped with a delay target for ABC (run r03, commit ecaa1c7), gives 72,309 cells. Each lane maps to about 12,700 cells, because every wide product is split over two stages and every register resets, while the context file, with 4:1 read muxes, maps to 7,781 cells rather than the 17,000 estimated for 16:1 muxes. The specification's ceiling of 107,000 cells leaves 37% of margin. The held envelope points and the clock gates of release 1.1 add 1,139 cells at synthesis (73,444 in run r13, 11,951 um2 with the SRAMs), most of them the 656 held-point flops of the four lanes, and the final layout holds 75,855 cells with 10,148 um2 of cell area, 53.8% of the core with the SRAMs. The RTL of release 2.0, with the phase step and the changes for 888 ps, gives 73,664 cells and 11,979 um2 with the SRAMs at synthesis, and its final layout holds 76,283 cells with 10,174.5 um2 of cell area, 53.91% of the core (run r19).
+The plan estimated 53,500 cells. The first synthesis (run r01, commit 033fac0) gave 78,398 cells, 12,535 um2 with the four SRAMs, and the planned size was corrected to it. The restructured lane of commit c6f1867, mapped with a delay target for ABC (run r03, commit ecaa1c7), gives 72,309 cells. Each lane maps to about 12,700 cells, because every wide product is split over two stages and every register resets, while the context file, with 4:1 read muxes, maps to 7,781 cells rather than the 17,000 estimated for 16:1 muxes. The specification's ceiling of 107,000 cells leaves 37% of margin. The held envelope points and the clock gates of release 1.1 add 1,139 cells at synthesis (73,444 in run r13, 11,951 um2 with the SRAMs), most of them the 656 held-point flops of the four lanes, and the final layout holds 75,855 cells with 10,148 um2 of cell area, 53.8% of the core with the SRAMs. The RTL of release 2.0, with the phase step and the changes for 888 ps, gives 73,664 cells and 11,979 um2 with the SRAMs at synthesis, and its final layout holds 76,283 cells with 10,174.5 um2 of cell area, 53.91% of the core (run r19). Release 2.1 adds the 12 spare clusters (108 cells, 11.4 um2) to the same netlist, and its final layout holds 76,268 cells with 10,177.4 um2 of cell area, 53.92% of the core (run r22), since it needed 69 fewer hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +508,7 @@ Because the block is fed only at its edges, the drop is largest at its centre, a
 RTL freeze
 ----------
 
-The RTL was frozen at commit c6f1867 for release 1.0. Release 1.1 changes it for power in commit 7b7d1de (the held envelope point, the gated SRAM clocks and the registers that load only in their own cycle), with the figures that motivated it in that commit and the review in rows P1 to P5 of the review table. At the frozen RTL the layout and logic checks of ``signoff`` that were run on the clock-tree database of run r05 (structure, equivalence, crossings, and the netlist against the RTL) passed, and coverage is 100% of lines and branches. After the freeze an RTL change needs a reason from a report, a review finding or a failing test, and that reason is written in its commit. Release 2.0 reopens the RTL for the 1.125 GHz grade without adding a stage, since every port signal must keep its cycle: the phase step is folded in, and the slot counters, the L0 adder and the decodes above follow from the first placement at 888 ps (run r16), with the review in rows G1 to G5 and T1 to T3 of the review table.
+The RTL was frozen at commit c6f1867 for release 1.0. Release 1.1 changes it for power in commit 7b7d1de (the held envelope point, the gated SRAM clocks and the registers that load only in their own cycle), with the figures that motivated it in that commit and the review in rows P1 to P5 of the review table. At the frozen RTL the layout and logic checks of ``signoff`` that were run on the clock-tree database of run r05 (structure, equivalence, crossings, and the netlist against the RTL) passed, and coverage is 100% of lines and branches. After the freeze an RTL change needs a reason from a report, a review finding or a failing test, and that reason is written in its commit. Release 2.0 reopens the RTL for the 1.125 GHz grade without adding a stage, since every port signal must keep its cycle: the phase step is folded in, and the slot counters, the L0 adder and the decodes above follow from the first placement at 888 ps (run r16), with the review in rows G1 to G5 and T1 to T3 of the review table. Release 2.1 keeps release 2.0's RTL, and adds the spare cells in the flow (below), with the review in rows F1 to F5.
 
 Phase step
 ----------
@@ -516,6 +516,181 @@ Phase step
 The command unit decodes ``TONE_PHASE_STEP`` from the issue register, with no register of its own. A 0x8 word whose bits 51 to 28 are not all 0 enters the issue register as opcode 0, so the decode reads the 4-bit opcode alone. The enable of lane ``k`` is high when the opcode is 0x8, ``tone[3:2]`` equals ``slot - 1`` and ``tone[1:0]`` equals ``k``, and the word retires in that cycle. The lane adds ``step_value`` (the issue register's bits 27 to 0), gated by its enable, at L1 to the phase plus frequency formed at L0. The enable reaches the lane late in the cycle, so the L1 adder has only these two operands.
 
 Release 1.2 added the step as an ECO on the final layout of release 1.1, with patches to the RTL, the model and the vector generator and a netlist edit that rebuilt each lane's adder (run r15). The RTL of release 2.0 holds the step itself, and the layout is built from it.
+
+Spare cells
+-----------
+
+Four channels sit on each controller, so a fault found after tape-out must be fixable by a change of the metal masks alone. The layout therefore carries 12 clusters of spare cells among the control logic. Every cluster holds the gates that a small control fix needs, in LVT at a small drive, and one tie cell that holds all their inputs low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Area (um2)
+     - Use in a fix
+   * - ``INVx1``
+     - 0.044
+     - inverts an enable or select, or builds AND and OR from the gates below
+   * - ``NAND2xp5``
+     - 0.058
+     - qualifies an enable or a decode term with one more condition
+   * - ``NOR2xp33``
+     - 0.058
+     - joins two clear or hold conditions
+   * - ``AOI22xp5``
+     - 0.087
+     - a 2:1 select, or two decode terms joined
+   * - ``OAI22xp5``
+     - 0.087
+     - a decode term qualified by either of two conditions on each side
+   * - ``XOR2xp5``
+     - 0.131
+     - a compare of one bit (a slot or tone index), or a polarity under control
+   * - ``BUFx2``
+     - 0.073
+     - repowers a net that a fix lengthens, or delays one for hold
+   * - ``SDFHx1``
+     - 0.365
+     - one bit of state, such as a sticky flag or a one-cycle delay
+   * - ``TIELOx1``
+     - 0.044
+     - holds every input of the cluster low
+   * - cluster
+     - 0.948
+     -
+
+Connection. Every gate input is tied to its cluster's tie cell, and every gate output is open. The gates, the tie cell and its net are ``dont_touch``, so the tie repair of the place stage does not split the tie into one cell a pin and timing repair does not reconnect a spare. The flop is the scan flop ``SDFHx1``, because the scan swap runs before the spares exist and the stitch chains only scan flops. Its D is on the tie, its SE on ``scan_en``, its clock comes from the tree, and its SI and QN are links of a scan chain like any other flop's, so full scan holds and a fix that uses the flop keeps the chain. The flop is not ``dont_touch``, because the tree builder stops on a sink that has the flag. A metal-only change clears ``dont_touch`` on each spare that it uses, and on that cluster's tie net, before it reconnects the spare, since OpenROAD refuses to take a pin off a ``dont_touch`` net (ODB-0372). Its sign-off configuration holds the base layers of this layout (``[frozen]`` with ``base_layers``).
+
+Count. The final layout of release 2.0 used 53.91% of the core, which left 21.8 um2 to the top of the utilization band (54.0% of 24,270.45 um2). The clock tree and hold repair add area after placement, 66.5 um2 from the tree to the final layout in run r18, so 12 clusters (11.4 um2) are placed, and a further cluster has to be paid for by area recovered elsewhere first. The targets script judges the band on the final database, and at placement it adds the growth that run r19 saw from that stage to the final layout (443.7 um2 from the global placement, 312.1 um2 from the place stage).
+
+Placement. The global placement stage makes the clusters once every cell is placed, so the placed database that CI checks holds them. The control registers are found by name in 16 groups (``flow/control.tcl``): the command unit's issue, count, ready and select registers; the gate front end's flag, history, countdown and valid registers; the summation's and the filters' slot counters and the output valid and frame registers; and, for each lane, its active, position, end, read and gate-channel registers (control), its held-point valid and word registers and L2 row (held), and the ``l1_base`` registers that the phase step enters. Starting from eight registers in turn, the clusters are seeded farthest first and moved to the point that minimizes the largest distance to the registers nearest them, and the placement with the smallest largest distance is kept. A cluster that lands on an SRAM, its halo or the channel between two SRAMs moves off it. Each cluster takes the name of the group that most of its registers belong to (``spare_lane0_control_1``, for example), and its cells stand side by side in one row. Every control register lies within 30 um, measured along x plus along y, of the middle of a cluster.
+
+Fix margin. One spare gate on a path costs its own delay and the wire out to the cluster and back. A NAND2xp5 in LVT at SS gives 17.4 ps into a flop's D pin and 8.0 ps more for each fF of load, and signal wire has 0.173 fF/um, so a gate 10 um away costs about 45 ps. A Vt cannot change in metal, so a group whose setup slack at SS is below that cost cannot take a spare gate on its worst path, and a fix there needs a change of base layers. The targets script reports the margin of each group (``fix_margin_*``). On the final layout of run r22, release 2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Worst setup endpoint at 888 ps
+     - Slack at 888 ps
+     - Nearest cluster
+     - Spare gate and wire
+     - Margin at 888 ps
+     - Margin at 941 ps
+   * - command unit
+     - ``u_cmd.count[1]_reg/D``
+     - +146.9 ps
+     - 6.9 um
+     - 36.4 ps
+     - +110.5 ps
+     - +140.5 ps
+   * - gate front end
+     - ``u_gate_io.valid_q_reg/D``
+     - +12.2 ps
+     - 12.8 um
+     - 52.8 ps
+     - -40.6 ps
+     - -21.6 ps
+   * - summation
+     - ``slot_q[7]_reg/D``
+     - +645.9 ps
+     - 16.6 um
+     - 63.3 ps
+     - +582.5 ps
+     - +635.5 ps
+   * - output valid and frame
+     - ``u_hb2.frame[0]_reg/D``
+     - +365.5 ps
+     - 1.9 um
+     - 22.5 ps
+     - +342.9 ps
+     - +395.9 ps
+   * - lane 0 control
+     - ``g_lane[0].u_lane.l0_channel[5]_reg/D``
+     - +165.8 ps
+     - 4.5 um
+     - 29.9 ps
+     - +135.9 ps
+     - +188.9 ps
+   * - lane 0 held point
+     - ``g_lane[0].u_lane.l2_row[1]_reg/D``
+     - +338.2 ps
+     - 20.3 um
+     - 73.5 ps
+     - +264.7 ps
+     - +317.7 ps
+   * - lane 0 phase step (l1_base)
+     - ``g_lane[0].u_lane.l1_base[26]_reg/D``
+     - +26.6 ps
+     - 3.4 um
+     - 26.8 ps
+     - -0.2 ps
+     - +52.8 ps
+   * - lane 1 control
+     - ``g_lane[1].u_lane.l0_channel[6]_reg/D``
+     - +139.2 ps
+     - 13.4 um
+     - 54.6 ps
+     - +84.6 ps
+     - +137.6 ps
+   * - lane 1 held point
+     - ``g_lane[1].u_lane.g_held[3].word[6]_reg/D``
+     - +426.0 ps
+     - 7.7 um
+     - 38.8 ps
+     - +387.2 ps
+     - +440.2 ps
+   * - lane 1 phase step (l1_base)
+     - ``g_lane[1].u_lane.l1_base[27]_reg/D``
+     - +29.8 ps
+     - 4.6 um
+     - 30.0 ps
+     - -0.2 ps
+     - +52.8 ps
+   * - lane 2 control
+     - ``g_lane[2].u_lane.l0_channel[5]_reg/D``
+     - +157.4 ps
+     - 18.9 um
+     - 69.8 ps
+     - +87.6 ps
+     - +140.6 ps
+   * - lane 2 held point
+     - ``g_lane[2].u_lane.l2_row[0]_reg/D``
+     - +359.5 ps
+     - 1.0 um
+     - 20.2 ps
+     - +339.3 ps
+     - +392.3 ps
+   * - lane 2 phase step (l1_base)
+     - ``g_lane[2].u_lane.l1_base[26]_reg/D``
+     - +33.3 ps
+     - 5.6 um
+     - 32.8 ps
+     - +0.4 ps
+     - +53.4 ps
+   * - lane 3 control
+     - ``g_lane[3].u_lane.l0_channel[1]_reg/D``
+     - +178.7 ps
+     - 18.0 um
+     - 67.4 ps
+     - +111.4 ps
+     - +164.4 ps
+   * - lane 3 held point
+     - ``g_lane[3].u_lane.l2_row[1]_reg/D``
+     - +373.5 ps
+     - 2.0 um
+     - 23.1 ps
+     - +350.4 ps
+     - +403.4 ps
+   * - lane 3 phase step (l1_base)
+     - ``g_lane[3].u_lane.l1_base[26]_reg/D``
+     - +29.0 ps
+     - 9.1 um
+     - 42.6 ps
+     - -13.7 ps
+     - +39.3 ps
+
+The margin is that of each group's worst path, and a fix on another path of a group can have more room. At 888 ps four groups are negative, so a fix on their worst paths needs a change of base layers: the gate front end (its ``valid_q`` register, fed from ``gate_valid`` inside the gate interface's 282 ps) at both grades, and the phase-step registers ``l1_base`` of lanes 0, 1 and 3. Lane 2's ``l1_base`` has +0.4 ps, which leaves no practical room, and is counted with them. Every other group has at least 84 ps at 888 ps.
 
 Sign-off names
 --------------
