@@ -226,3 +226,13 @@ Every run of the flow that decided something, in order. Slacks are at the slow c
      - 0 judged (default draw and 4 seeds)
      - 13,088
      - ``r21-first-release-attempt.rst``
+   * - r22
+     - e814630
+     - whole sign-off of both grades from a fresh clone, with the views and their checks: PASS at 941 ps with 49.16 mW and at 888 ps with 51.62 mW, 7 of 7 project steps; ``--release`` PASS at 18902c0 (release 2.1)
+     - +12.2
+     - 0
+     - +2.4
+     - 0
+     - 0 judged (227 of 276 windows in 22 draws)
+     - 13,088
+     - ``r22-release.rst``

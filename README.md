@@ -1,12 +1,14 @@
 # Yaqui-DDS
 
-Yaqui-DDS is one drive channel of a silicon spin-qubit controller: a 16-tone electron-spin-resonance drive synthesizer that sums its tones into one complex 16-bit sample a cycle for an external I/Q upconverter. Four lanes each produce one tone sample a cycle (phase update with a Stark-shift correction from a gate-voltage sample, sine and cosine, a chirped envelope from the lane's own SRAM), and two half-band interpolators with CSD coefficients raise the frame rate to the DAC rate. `TONE_PHASE_STEP` adds a step to a tone's phase for Z rotations done as frame changes. The block is one flat hard macro on ASAP7 with four `fakeram_256x64` SRAMs, and one layout is signed off at two speed grades: 1.0625 GHz (941 ps) and 1.125 GHz (888 ps), with the same outline, pins and function, cycle for cycle at every port.
+Yaqui-DDS is one drive channel of a silicon spin-qubit controller: a 16-tone electron-spin-resonance drive synthesizer that sums its tones into one complex 16-bit sample a cycle for an external I/Q upconverter. Four lanes each produce one tone sample a cycle (phase update with a Stark-shift correction from a gate-voltage sample, sine and cosine, a chirped envelope from the lane's own SRAM), and two half-band interpolators with CSD coefficients raise the frame rate to the DAC rate. `TONE_PHASE_STEP` adds a step to a tone's phase for Z rotations done as frame changes. The block is one flat hard macro on ASAP7 with four `fakeram_256x64` SRAMs, and one layout is signed off at two speed grades: 1.0625 GHz (941 ps) and 1.125 GHz (888 ps), with the same outline, pins and function, cycle for cycle at every port. From release 2.1 the layout carries 12 clusters of spare cells among its control logic, so that a fault found after tape-out can be fixed by a change of the metal masks alone.
 
-![placement of release 2.0](runs/r19/layout.png)
+![placement of release 2.1](runs/r22/layout.png)
 
-The picture is the final placement of run r19, release 2.0, drawn from its DEF by `scripts/layout_png.py`, each unit in its colour under the see-through M8 and M9 straps. The four SRAMs (dark grey) stand in two columns beside the west and east edges, with the gate front end (light teal) in the west strip and the second filter (dark teal) in the east strip. Lane 0 (red) fills the north-west, lane 1 (orange) the south-west, lane 2 (green) the north and north-east and lane 3 (blue) the south-east, around the context file (violet) in the centre, with the command unit (yellow) under the north pins and the summation (pink) and the first filter (olive) east of the centre.
+The picture is the final placement of run r22, release 2.1, drawn from its DEF by `scripts/layout_png.py`, each unit in its colour under the see-through M8 and M9 straps, with each spare cluster in a black box. The four SRAMs (dark grey) stand in two columns beside the west and east edges, with the gate front end (light teal) in the west strip and the second filter (dark teal) in the east strip. Lane 0 (red) fills the north-west, lane 1 (orange) the south-west, lane 2 (green) the north and north-east and lane 3 (blue) the south-east, around the context file (violet) in the centre, with the command unit (yellow) under the north pins and the summation (pink) and the first filter (olive) east of the centre.
 
 ## Targets and results
+
+All figures are from run r22 (release 2.1) on its one final layout.
 
 | Target | Limit | 1.0625 GHz grade (941 ps) | 1.125 GHz grade (888 ps) |
 |---|---|---|---|
@@ -15,52 +17,57 @@ The picture is the final placement of run r19, release 2.0, drawn from its DEF b
 | bit-exact against the model | every output, every cycle | 11 of 11 runs pass on the RTL; the synthesized and final netlists pass from three random starts and from all ones (gatesim) | same netlists and runs |
 | line and branch coverage | 90% each | 100% of 493 lines, 100% of 218 branches | same |
 | mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 (survivors in the verification notes) | same |
-| power at TT, sustained workload | at most 50.2 mW; at most 52.7 mW | 49.17 mW | 51.64 mW |
-| cells | at most 107,000 planned | 73,664 at synthesis, 76,283 final (10,174.5 um2) | same layout |
-| setup and hold, SS, TT and FF, both modes, 5% OCV | no negative slack | setup +40.8 ps (SS, `gate_sample[25]` to its input register), hold +2.8 ps (FF, the scan input of `u_hb1.y[4]` from the second filter) | setup +11.7 ps (SS, the command unit's issue register to lane 1's `l1_base[26]`, the phase step), hold +2.8 ps (FF, same path) |
-| clock-pin slew at TT | at most 60 ps | 34.5 ps | 34.5 ps |
-| port-register skew against the mean arrival | 5% of the period: 47.05 ps; 44.4 ps | 24.5 ps (SS), 17.2 ps (FF), 288 port registers | same |
-| slew, capacitance | Liberty's limits | slew 247 ps (SS) against 320 ps, capacitance 9.9 fF (FF) against 23.0 fF | same |
-| utilization | 52% +-2 points | 53.91% with the SRAMs | same layout |
-| outline | 2:1, long north and south edges | core 220.32 by 110.16 um, die 228.96 by 114.48 um (26,211 um2); LEF byte for byte release 1.2's | same |
-| SLVT share | at most 32% of cells | 17.99% | same layout |
-| context file, placed area and worst read-port slack | reported | 1,165.7 um2 in 7,551 cells; +137.7 ps at SS, extracted (lane 3), through the L0 phase adder | +84.7 ps |
-| static IR drop per rail | 2.5% | 1.84% VDD, 1.07% VSS (an estimate, as power) | 1.94% VDD, 1.13% VSS |
+| power at TT, sustained workload | at most 50.2 mW; at most 52.7 mW | 49.16 mW | 51.62 mW |
+| cells | at most 107,000 planned | 73,664 at synthesis, 76,268 final (10,177.4 um2), 108 of them spare | same layout |
+| setup and hold, SS, TT and FF, both modes, 5% OCV | no negative slack | setup +31.2 ps (SS, `gate_valid` to `u_gate_io.valid_q`), hold +2.4 ps (FF, the scan input of `u_hb1.y[4]` from the second filter) | setup +12.2 ps (SS, `gate_valid` to `u_gate_io.valid_q`), hold +2.4 ps (FF, same path) |
+| clock-pin slew at TT | at most 60 ps | 36.3 ps | same |
+| port-register skew against the mean arrival | 5% of the period: 47.05 ps; 44.4 ps | 17.0 ps (SS), 12.0 ps (FF), 288 port registers | same |
+| slew, capacitance | Liberty's limits | slew 245 ps (SS) against 320 ps, capacitance 9.8 fF (FF) against 23.0 fF | same |
+| utilization | 52% +-2 points | 53.92% with the SRAMs | same layout |
+| outline | 2:1, long north and south edges | core 220.32 by 110.16 um, die 228.96 by 114.48 um (26,211 um2); LEF byte for byte release 2.0's | same |
+| SLVT share | at most 32% of cells | 17.78% | same layout |
+| context file, placed area and worst read-port slack | reported | 1,165.7 um2 in 7,551 cells; read port +124.3 ps at SS, extracted | +71.3 ps |
+| static IR drop per rail | 2.5% | 1.68% VDD, 1.38% VSS (an estimate, as power) | 1.77% VDD, 1.47% VSS |
 | routing | M1 to M7 for signals, M8 and M9 for power | 0 router markers, no open or short | same layout |
-| DRC and LVS | no class beyond a stock block's | No judged marker in 34 draws of 56 windows (the default draw, the 13 seeds of runs r10 and r13, the 10 of run r15 and 10 new ones), which reached 239 of the die's 276 windows; only markers of rules that stock blocks break too. LVS passed (metal traced to cell pins, no device deck for the kit) | same layout |
+| DRC and LVS | no class beyond a stock block's | No judged marker in 22 draws of 56 windows: the default draws of runs r21 and r22, 17 seeded draws on r21's layout and 3 on r22's, which reached 227 of the die's 276 windows, every tile that holds a spare cell among them; only markers of rules that stock blocks break too. LVS passed (metal traced to cell pins, no device deck for the kit) | same layout |
+| spare cells | every control register within 30 um of a cluster, no spare input untied or output loaded | 12 clusters, 11.37 um2; farthest control register 21.2 um; no fault | same layout |
 
 The figures not measured by `signoff` come from `scripts/targets.sh` on the final database, at each grade's constraints.
 
-## Release 2.0 against release 1.2
+## Spare cells
 
-Release 1.2 was release 1.1's layout with the phase step added by an ECO (run r15). Release 2.0 is built from RTL that holds the step, for 888 ps, without a new stage (specification, RTL freeze; runs r16 to r18). Every figure below is at 941 ps unless it names 888 ps.
+Each cluster holds an `INVx1`, `NAND2xp5`, `NOR2xp33`, `AOI22xp5`, `OAI22xp5`, `XOR2xp5` and `BUFx2`, all LVT, a scan flop `SDFHx1` and one `TIELOx1` that ties every gate input and the flop's D low (0.948 um2 a cluster). The gates' outputs are open, and the gates, the tie cell and its net are `dont_touch`. The flop is clocked by the tree, its SE is on `scan_en`, and it is a link of a scan chain like any other flop. The global placement stage spreads the 12 clusters over the 771 control registers of the command unit, the gate front end, the summation and output control and each lane's control, held-point and phase-step registers, off the SRAMs and their channels (specification, Spare cells). Twelve is what the utilization band leaves room for: release 2.0 ended 21.8 um2 under its top. A fix that adds one spare gate costs its delay and the wire to the cluster and back, and in metal no Vt can change, so the specification lists, for each control group, the slack that such a fix would leave. At 888 ps it is negative on the gate front end's worst path and on the phase-step registers of lanes 0, 1 and 3, and 0.4 ps on lane 2's, so a fix on those paths needs new base layers.
 
-| Figure | Release 1.2 (r15) | Release 2.0 (r19) |
+## Release 2.1 against release 2.0
+
+Release 2.1 is release 2.0's RTL and floorplan with the spare fabric placed in the global placement stage, rebuilt from synthesis (run r22). Every figure below is at 941 ps unless it names 888 ps.
+
+| Figure | Release 2.0 (r19) | Release 2.1 (r22) |
 |---|---|---|
-| worst setup at SS | +9.0 ps | +40.8 ps; +11.7 ps at 888 ps |
-| worst hold at FF | +5.2 ps | +2.8 ps |
-| pre-add (into `l1_base`), setup at SS | +82.5 ps | +64.7 ps; +11.7 ps at 888 ps |
-| write-back loop (into the context phase registers), setup at SS | +41.3 ps | +105.3 ps; +52.3 ps at 888 ps |
-| command registers, setup at SS | +42.8 ps | +99.3 ps; +69.3 ps at 888 ps |
-| power at TT, sustained workload | 49.32 mW | 49.17 mW; 51.64 mW at 888 ps |
-| clock power, leakage | 4.03 mW, 0.66 mW | 3.77 mW, 0.69 mW |
-| mean register clock arrival at SS | 274.1 ps | 251.7 ps |
-| port-register skew at SS | 31.0 ps | 24.5 ps |
-| hold buffers in the final netlist | 1,218 | 768 |
-| cells at synthesis, final | 73,721, 76,112 | 73,664, 76,283 |
-| cell area, utilization | 10,184.7 um2, 53.95% | 10,174.5 um2, 53.91% |
-| SLVT share | 15.15% | 17.99% |
-| wire length | 308,918 um | 305,938 um |
-| IR drop, VDD and VSS | 1.41%, 1.35% | 1.84%, 1.07% |
+| worst setup at SS | +40.8 ps; +11.7 ps at 888 ps | +31.2 ps; +12.2 ps at 888 ps |
+| worst hold at FF, at SS | +2.8 ps, +4.9 ps | +2.4 ps, +11.6 ps |
+| pre-add (into `l1_base`), setup at SS | +64.7 ps; +11.7 ps at 888 ps | +79.6 ps; +26.6 ps at 888 ps |
+| write-back loop, setup at SS | +105.3 ps; +52.3 ps at 888 ps | +104.0 ps; +51.0 ps at 888 ps |
+| command registers, setup at SS | +99.3 ps; +69.3 ps at 888 ps | +110.0 ps; +80.0 ps at 888 ps |
+| power at TT, sustained workload | 49.17 mW; 51.64 mW at 888 ps | 49.16 mW; 51.62 mW at 888 ps |
+| spare cells, their power | none | 108 cells, 11.37 um2; 0.016 mW at 941 ps, the clock pins of the 12 flops |
+| hold buffers in the final netlist | 768 | 699 |
+| cells at synthesis, final | 73,664, 76,283 | 73,664, 76,268 |
+| cell area, utilization | 10,174.5 um2, 53.91% | 10,177.4 um2, 53.92% |
+| SLVT share | 17.99% | 17.78% |
+| wire length | 305,938 um | 305,673 um |
+| port-register skew at SS | 24.5 ps | 17.0 ps |
+| IR drop, VDD and VSS | 1.84%, 1.07% | 1.68%, 1.38% |
 
-The slot counter of every unit, the phase-plus-frequency adder at L0 and the decodes a cycle ahead moved work off the paths that failed at 888 ps (run r16). The register-group clock gates are grouped more tightly and the tree has no dummy loads, so the mean arrival is 22 ps earlier and 450 hold buffers fewer (runs r16 and r17). An ECO on the routed database swaps the cells of the last setup paths at 888 ps to SLVT (14 cells in run r19).
+The command-register figures of release 2.1 come from the targets script as corrected after the release, which counts the port budgets from sign-off's reference register (release 2.0's were counted from the register picked before the parasitics, and the other rows do not depend on it). The spares took 11.4 um2, and the layout around them needed 69 fewer hold buffers than release 2.0's, so the cell area grew by 2.9 um2. The ECO and final stages now read the constraints again after their extraction, since the budgets' reference register is picked when the constraints are read: run r21, the first sign-off of this layout, failed on one hold path that the ECO stage had timed from another register (runs r21 and r22).
 
 ## Releases
 
-Release 2.0 is commit 16fd016, signed off at both grades by run r19 (`runs/r19-release.rst`), then `signoff run --release` of both configurations on the same build at 16fd016. Run r19 was `SIGNOFF_ARGS=--record make signoff` from a fresh clone of commit fe243fe with an empty `build/`, and it was not one uninterrupted run: the clone was moved to commit c72752f, which changes only the 1.125 GHz configuration's power workload, before the sign-off step, and that step stopped when scratch DRC draws beside it filled the disk, so `make signoff` was run again in the same clone, where it rebuilt no stage and ran the sign-off steps again. Every database of r19 equals that of run r18 byte for byte. Later commits on main change documents and records only. A tag does not travel with a fresh clone, so releases are named by commit.
+Release 2.1 is commit 18902c0, signed off at both grades by run r22 (`runs/r22-release.rst`), one uninterrupted `SIGNOFF_ARGS=--record make signoff` from a fresh clone of commit e814630 beside the lock with an empty `build/`, then `signoff run --release` of both configurations on the same build at 18902c0. Commit 18902c0 adds to e814630 the recorded figures, run r21's record and the spare-cell group of the power breakdown script, and changes no input of the flow or of `signoff`. Later commits on main change documents and records, and make the targets script read the constraints again after the parasitics, as the ECO stage does, which corrects the slack of the gate front end's fix margin (its worst path starts at `gate_valid`); the script was run again on r22's final database. A tag does not travel with a fresh clone, so releases are named by commit.
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
+| 2.1 | 18902c0 | r22 | release 2.0 with 12 spare-cell clusters for metal-only changes |
 | 2.0 | 16fd016 | r19 | 1.0625 and 1.125 GHz grades from one layout, phase step in the RTL |
 | 1.2 | 0b4f93d | r15 | phase step as an ECO on release 1.1's layout |
 | 1.1 | 64a3a2e | r13 | power: held envelope points, gated SRAM clocks |
@@ -70,19 +77,16 @@ Each release rebuilds from its own commit: a fresh clone checked out at it, besi
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the reference model and the RTL with the phase step; the testbench with eleven runs, coverage and mutants; the flow from synthesis to GDS at 888 ps with scan, clock tree, routing and an ECO stage for hold and setup; the whole `signoff` run of both grades on the one layout; the project's own scripts on it (scan flush through all eight chains, four-state reset check, targets at 941 and at 888 ps, views read-back); the hand-off views, with a constraint file for each grade. There is no `signoff/pending` file.
+Closed: the specification, interface and review table; the reference model and the RTL with the phase step; the testbench with eleven runs, coverage and mutants; the flow from synthesis to GDS at 888 ps with scan, spare cells, clock tree, routing and an ECO stage for hold and setup; the whole `signoff` run of both grades on the one layout; the project's own scripts on it (scan flush through all eight chains, four-state reset check, targets with the spare checks at 941 and at 888 ps, views read-back at both grades); the hand-off views, with a constraint file for each grade. `design.json` names the flow's constraints and its 888 ps target, and the 941 ps configuration reads a copy with its own clock (`designs/yaqui_dds.json`). There is no `signoff/pending` file.
 
 Open:
 
-- DRC. The deck runs on a sample of 56 windows a draw, weighted by the logic cells that each holds. Thirty-four draws on release 2.0's layout (the default draw, the seeds of runs r10, r13 and r15, and ten new seeds) found no judged marker and reached 239 of the die's 276 windows (`runs/r19/drc_windows.txt`). The 37 windows that no draw reached lie over the two SRAM columns (columns 2 and 19), which hold no logic cells, and in the die's corners, and are checked only by the router's own checker and the wire trace of `lvs`.
-- Hold margin at FF is +2.8 ps after the 8 ps hold uncertainty (release 1.2: +5.2 ps), on the scan input of `u_hb1.y[4]`, fed from a register of the second filter. The ECO stage's hold target is 3 ps, but that endpoint is driven by a register, which the stage does not swap. A top level that times the block flat should check the block's internal hold paths at FF.
-- The 1.125 GHz grade has +11.7 ps of setup at SS on the phase step into lane 1's `l1_base`, the two endpoints that the ECO stage could not lift to its 12 ps target. Run r19's flow extraction and sign-off's agreed on them.
-- The root of the register tree still has 10 delay buffers that balance it against the gated branches (review row G4); a tree whose gated branches need none was not found.
-- Mutants: three survive the default draw over all modules and one in control logic. One of them is new: a lane's slot counter bit stuck at 1 makes two slots share a held point, which changes only the SRAM's clock edges. The testbench, which sees the ports only, is locked for this release, so no test was added (verification notes, Mutants).
-- The equivalence check of the RTL against the netlist leaves 21 of 23,865 compare points, the L1 square registers, on 20,000 random cycles.
-- The timing models were written and read back at 941 ps (`func.sdc`); the 888 ps grade uses the same models with its own constraint file, which `make check-views` does not compare.
-- `design.json` still names `flow/constraints/func.sdc` as the flow's constraints, while the flow reads `flow/constraints/func_1125.sdc`. The 1.125 GHz sign-off notes the mismatch, and it changes no check (run r19).
-- Run r19 was not one uninterrupted `make signoff` (see Releases).
+- DRC. The deck runs on a sample of 56 windows a draw, weighted by the logic cells that each holds. The default draws of runs r21 and r22, 17 seeded draws on r21's layout (which differs from r22's in the cells of 6 tiles) and 3 on r22's found no judged marker and reached 227 of the die's 276 windows (`runs/r22/drc_windows.txt`). Release 2.0 had 34 draws, and 17 of its seeds were not drawn on this layout. Of the 49 windows that no draw reached, 23 lie over the two SRAM columns (columns 2 and 19), which hold no logic cells, 21 in the corners and along the short edges beside the strips, and 5 along the north and south edges. Tile 0,0, in the south-west corner, holds the port buffer of `scan_in[2]` that r22's ECO swapped. These windows are checked only by the router's own checker and the wire trace of `lvs`.
+- Fix margins. A metal-only fix that puts a spare gate on the worst path of the gate front end or of the phase-step registers would fail setup at 888 ps (specification, Spare cells). Other paths of those groups can have more room.
+- Hold margin at FF is +2.4 ps after the 8 ps hold uncertainty, on the scan input of `u_hb1.y[4]`, fed from a register of the second filter. The ECO stage's hold target is 3 ps, but that endpoint is driven by a register, which the stage does not swap. A top level that times the block flat should check the block's internal hold paths at FF.
+- The root of the register tree still has delay buffers that balance it against the gated branches (review row G4); a tree whose gated branches need none was not found.
+- Mutants: three survive the default draw over all modules and one in control logic, as in release 2.0. One is a lane's slot counter bit stuck at 1, which makes two slots share a held point and changes only the SRAM's clock edges. The testbench sees the ports only and is locked, and mutants are simulated without assertions, so no check of the project's catches it (verification notes, Mutants).
+- The equivalence check of the RTL against the netlist leaves 21 of its compare points, the L1 square registers, on 20,000 random cycles.
 - The design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Tools
@@ -93,7 +97,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 
 `make ci` is the test command; `.ci/run` installs what it uses and calls it. It checks the generated files, runs `lock`, `design`, `bench`, coverage and mutants, the four-state reset check, and the flow to global placement at 888 ps with the checks that apply there, the early check of both configurations among them. The verification notes give its steps and times.
 
-`make signoff` builds everything from the checkout, from synthesis to GDS and the hand-off views, then `scripts/signoff.sh` runs the whole `signoff` of both configurations on the one layout and the project's scripts on it. `SIGNOFF_ARGS=--record make signoff` renews `runs/signoff.csv`. In run r19 the stages to the views took 92 minutes on 8 threads and `scripts/signoff.sh` 28 minutes, beside other runs.
+`make signoff` builds everything from the checkout, from synthesis to GDS and the hand-off views, then `scripts/signoff.sh` runs the whole `signoff` of both configurations on the one layout and the project's scripts on it. `SIGNOFF_ARGS=--record make signoff` renews `runs/signoff.csv`. In run r22 the stages to the views took 116 minutes on 8 threads and `scripts/signoff.sh` 40 minutes, beside DRC draws and, at the end, the `--release` runs. CI took 18.0 minutes at 4 threads on a fresh clone beside a flow run (verification notes).
 
 | Folder | Contents |
 |---|---|
