@@ -71,7 +71,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # generated sources, vectors and the 941 ps design file must match their generators
-.PHONY: generate check-generated bench xcheck ci
+.PHONY: generate check-generated bench xcheck reset-skew ci
 generate:
 	python3 scripts/design_grade.py
 	python3 model/sincos.py
@@ -86,6 +86,9 @@ bench:
 
 xcheck:
 	tests/xcheck/run.sh
+
+reset-skew:
+	tests/reset_skew/run.sh
 
 # the test command of continuous integration
 ci:

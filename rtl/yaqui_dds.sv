@@ -143,6 +143,7 @@ module yaqui_dds
     .clk         (clk),
     .rst         (rst_cmd),
     .port_enable (rst_sync_n),
+    .env_enable  (reset_pipe[1]),
     .slot        (slot_cmd),
     .tone_active (tone_active),
     .cmd_data    (cmd_data),

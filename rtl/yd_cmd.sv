@@ -4,6 +4,7 @@ module yd_cmd
   input  logic             clk,
   input  logic             rst,
   input  logic             port_enable,
+  input  logic             env_enable,
   input  logic [1:0]       slot,
   input  logic [TONES-1:0] tone_active,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -69,8 +70,11 @@ module yd_cmd
   logic        env_read_q;
 
   // command link
+  // The port gate falls with rst_n at any time against the clock, so it gates the port
+  // alone. A load enable taken through it could reach some buffer flops before an edge
+  // and others after it.
   assign cmd_ready = ready_q & port_enable;
-  assign push      = cmd_valid & cmd_ready;
+  assign push      = cmd_valid & ready_q;
   assign buffered  = count != 2'd0;
   assign pop       = retire & buffered;
 
@@ -172,8 +176,11 @@ module yd_cmd
   // Tone t sits at L1 of its lane in the cycle after its slot.
   assign step_slot = slot == issue.tone[3:2] + 2'd1;
 
-  // The second cycle of a point write is the registered read request.
-  assign env_read  = env_command & ~env_read_q & ~|tone_active;
+  // The second cycle of a point write is the registered read request. env_enable is low
+  // from the second edge after rst_n falls, so a word taken once cmd_ready is low at the
+  // port never reaches the SRAMs, which keep their contents through reset. Only a word
+  // taken at the first edge can still write whole, if that edge is lost to metastability.
+  assign env_read  = env_command & ~env_read_q & ~|tone_active & env_enable;
   assign env_write = env_read_q;
 
   assign retire = tone_command ? write_slot : env_command ? env_read_q : step_command ? step_slot : 1'b1;

@@ -35,10 +35,11 @@ layout() {
 layout &
 run_step function signoff_only lock,design,bench,coverage,mutants function &
 run_step xcheck tests/xcheck/run.sh
+run_step reset_skew tests/reset_skew/run.sh
 wait
 
 for name in generated function global_place size placecheck targets early sources floorplan \
-  xcheck; do
+  xcheck reset_skew; do
   report_step $name
 done
 echo "$passed passed, $failed failed"

@@ -25,6 +25,7 @@ step signoff whole_run yaqui_dds signoff
 step signoff_1125 whole_run yaqui_dds_1125 signoff_1125
 step scanflush tests/scan/run.sh "$final"
 step xcheck tests/xcheck/run.sh
+step reset_skew tests/reset_skew/run.sh
 step targets scripts/targets.sh "$final"
 step targets_1125 env TARGETS_SDC=flow/constraints/func_1125.sdc scripts/targets.sh "$final" \
   build/figures/targets_final_1125.txt

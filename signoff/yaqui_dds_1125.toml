@@ -258,7 +258,7 @@ sources.VSS = [
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is the asynchronous reset; it reaches only the clear and set pins of the two-flop synchronizer"
+reason = "rst_n is the asynchronous reset; it reaches only the clear and set pins of the two-flop synchronizer, whose output gates the cmd_ready, dac_valid, gate_active and gate_frame ports and enters the reset pipeline, and is the enable or data of no other register"
 
 [[crossing]]
 scheme = "other"

@@ -50,7 +50,9 @@ set_output_delay {*}$outside -max [expr {0.5 * $period}] [get_ports {scan_out[*]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # rst_n is asynchronous and, with test_mode at 0, reaches only the synchronizer's clear and
-# set pins. Its wire to them is bounded to half a period.
+# set pins. Its wire to them is bounded to half a period. Their arcs to the synchronizer's
+# output are not timed. That output gates the four port outputs that must fall at once and
+# enters the reset pipeline, whose second flop resolves it, and no other register takes it.
 set_max_delay -ignore_clock_latency [expr {0.5 * $period}] -from [get_ports rst_n]
 # rst_n needs no hold check, because the synchronizer resolves its release against clk.
 set_false_path -hold -from [get_ports rst_n]

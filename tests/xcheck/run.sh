@@ -15,41 +15,9 @@ for tool in iverilog vvp python3 timeout; do
   command -v "$tool" >/dev/null || fail "$tool not on PATH"
 done
 
-# rtl files
-# A folder must hold the files of design.json under their own names, and a
-# list names one file a line.
-source=${1:-}
-message=$(python3 - "$source" "$out/files.txt" 2>&1 <<'EOF'
-import json, os, sys
-
-source, listing = sys.argv[1:]
-design = json.load(open("design.json"))
-if source == "":
-    files = design["files"]
-elif os.path.isdir(source):
-    files = [os.path.join(source, os.path.basename(name)) for name in design["files"]]
-elif os.path.isfile(source):
-    files = [line.strip() for line in open(source) if line.strip() and not line.startswith("#")]
-else:
-    sys.exit(f"{source} is neither a folder nor a file list")
-missing = [name for name in files if not os.path.isfile(name)]
-if missing:
-    sys.exit("missing RTL file " + " ".join(missing))
-if not files:
-    sys.exit(f"{source} lists no file")
-open(listing, "w").write("\n".join(files) + "\n")
-EOF
-) || fail "$message"
-
-# kit cell models
-# The kit has Verilog models of the R flavour only. The L cells have the
-# same function, so the models are renamed into the build folder.
-kit_models=("${FLOW_HOME:-/nonexistent}"/platforms/asap7/verilog/stdcell/*SEQ*.v)
-[ -f "${kit_models[0]}" ] || fail "kit SEQ cell models not found under \$FLOW_HOME"
-sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "${kit_models[@]}" > "$out/kit_seq_l.v" || fail "cannot rename kit models"
-for cell in ICGx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L; do
-  grep -q "^module $cell\b" "$out/kit_seq_l.v" || fail "no model of $cell in ${kit_models[*]}"
-done
+source tests/sim_setup.sh || fail "tests/sim_setup.sh missing"
+write_file_list "${1:-}" "$out/files.txt"
+write_kit_models "$out/kit_seq_l.v"
 
 [ -f tb/fakeram_256x64.sv ] || fail "tb/fakeram_256x64.sv missing"
 
