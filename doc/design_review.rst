@@ -40,8 +40,8 @@ The plan was reviewed against the requirements before design work began, by work
    * - R6
      - With a reset that asserts synchronously, the command port stays open for three cycles after ``rst_n`` falls, so a word taken then survives into the SRAMs while later ones are flushed. With the clock stopped the control outputs keep random values through reset.
      - moderate
-     - The synchronizer asserts asynchronously, and ``cmd_ready``, ``dac_valid``, ``gate_active`` and ``gate_frame`` are ANDed with it after their port registers.
-     - ``reset_mid`` (``cmd_ready`` falls in the cycle ``rst_n`` falls, a word offered in the first cycle after reset)
+     - The synchronizer asserts asynchronously, and ``cmd_ready``, ``dac_valid``, ``gate_active`` and ``gate_frame`` are ANDed with it after their port registers. No register takes that gate as enable or data, so the command buffer loads on its own ready register, and no envelope read starts once the reset pipeline's second flop holds the reset.
+     - ``reset_mid`` (``cmd_ready`` falls in the cycle ``rst_n`` falls, a word offered in the first cycle after reset); ``tests/reset_skew/run.sh`` (the fall reaching the command buffer's flops on both sides of an edge, every envelope point checked after reset)
    * - R7
      - Hung on a leaf buffer after the tree is built, each 25 fF SRAM clock pin delays its leaf by about 33 ps at SS, which leaves about -27 ps of hold on the SRAM inputs.
      - moderate

@@ -52,6 +52,8 @@ Reset
 
 The synchronizer output is the port reset. ``cmd_ready``, ``dac_valid``, ``gate_active`` and ``gate_frame`` are each ANDed with it after their port register, so they fall as soon as ``rst_n`` falls, even with the clock stopped. Every other register of the block has a synchronous reset from its region register. The two flops of the reset pipeline keep the asynchronous edge of the synchronizer away from the region registers, so every region enters and leaves reset on the same clock edge, and an SRAM write that is in progress completes or is dropped as a whole.
 
+The port reset gates those four outputs and enters the reset pipeline, and no other register takes it as enable or data. Its fall can reach the loads of one net on either side of a clock edge, so the command buffer loads on its own ready register, and a word offered as ``rst_n`` falls is taken whole or not at all. The command unit starts no envelope read while the reset pipeline's second flop holds the reset. A word taken at the first edge after the fall, when ``cmd_ready`` was already low at the port, therefore never writes an SRAM, unless that edge is the one lost to metastability in the reset pipeline.
+
 In ``shift`` mode ``test_mode`` selects ``rst_n`` itself as the reset of every region, so the tester controls reset, and the reset pipeline and region registers are bypassed.
 
 Every clock-gate enable that has registers behind it is ORed with its region's reset, so every register behind a gate sees an edge while reset is asserted. The gates of the envelope SRAMs are the exception: the macro holds nothing that reset clears, and its chip enable is low from the first clearing edge on, because the lane's L0 register and the command unit are reset.

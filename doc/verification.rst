@@ -87,6 +87,9 @@ These checks are the project's own. Each was seen to fail on a bad input.
    * - ``tests/xcheck/run.sh``
      - four-state Icarus simulation from all unknowns: the four control outputs are 0 while ``rst_n`` is low and never unknown after, and ``dac_data`` is known from cycle 0
      - the context file's static clock-gate enable without the OR with reset (``dac_data`` unknown from cycle 24), and ``gate_active`` without its port gating
+   * - ``tests/reset_skew/run.sh``
+     - Icarus simulation of two copies of the RTL, with ``rst_n`` falling 20 ps before (``early``) and 20 ps after (``skewed``) the edge that ends the cycle in which a word is offered. Just after that edge, the command buffer's registers named by the case (entry, count, write pointer and ready register, whole, bit by bit or from a seeded random mask) and the reset pipeline's first flop take ``early``'s values in ``skewed``, as if the fall had reached them first. After two ``ENV_POINT`` writes to point 4 the word offered is a ``GAIN`` or a third ``ENV_POINT`` to point 4, and after reset every word of all four SRAMs must hold its value from before the fall, or the third point where the reset pipeline's first flop saw the fall after the edge. 36 cases
+     - the RTL of release 2.1, in which the port gate enabled the buffer: 17 of 36 cases fail, among them point 4 reading the first point (``0xaaaa0001``) after the entry registers missed the word, points mixed from two words, and word 0 rewritten by a ``GAIN`` split across its bits
    * - ``scripts/check_place.sh``
      - no unconstrained endpoint in ``func``, no constraint that names a missing object in either mode, macros inside the core, fixed, on the grid and apart, every supply pin on its net, both supply grids connected. On a global placement (``--global``, as in CI) the supply pins are first tied by the database's own rules, because the cells that the global placement adds are tied only in the place stage, and the grids are checked without the cells, which are not on the rails before legalization.
      - the first placement of this flow, with 8,668 supply pins of repair buffers untied, and a copy of the ``func`` constraints naming a missing port. With ``--global``: the global placement with its global-connect rules removed (5,708 supply pins untied), the same with the ``func`` copy naming a missing port, and one without the 392 M7 to M8 vias of VDD (grid of VDD not connected)
@@ -112,7 +115,7 @@ These checks are the project's own. Each was seen to fail on a bad input.
 Continuous integration
 ----------------------
 
-``make ci`` (``scripts/ci.sh``) is the test command, and ``.ci/run`` installs what it uses and calls it. The flow stops at global placement and the checks that apply there run on that database in two lanes. The generated-file checks run first, and the function check and the four-state check run beside the flow. Steps that call ``make`` in one build folder stay in one lane, because two makes race on the stage hash files.
+``make ci`` (``scripts/ci.sh``) is the test command, and ``.ci/run`` installs what it uses and calls it. The flow stops at global placement and the checks that apply there run on that database in two lanes. The generated-file checks run first, and the function check and the two reset simulations run beside the flow. Steps that call ``make`` in one build folder stay in one lane, because two makes race on the stage hash files.
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +153,9 @@ Continuous integration
    * - four-state reset
      - ``tests/xcheck/run.sh``
      - an unknown control output after a minimum-length reset
+   * - reset skew
+     - ``tests/reset_skew/run.sh``
+     - an SRAM word changed by a word offered as ``rst_n`` falls, where the fall reaches the command buffer's registers on both sides of an edge
 
 It ends with a line ``N passed, N failed``. The scan chains are stitched in the place stage, which CI does not run, so their checks run in ``make check-placed`` and in the scan flush of ``make signoff``.
 
@@ -200,9 +206,10 @@ Sign-off run
 2. the whole ``signoff run`` of ``signoff/yaqui_dds_1125.toml`` (888 ps) in both modes, on the same results folder (``build/flow/results``)
 3. the scan flush through every chain of the final netlist
 4. the four-state reset check
-5. the targets script on the final database at 941 ps
-6. the targets script again at 888 ps (``TARGETS_SDC=flow/constraints/func_1125.sdc``)
-7. the read-back of the views
+5. the reset skew check
+6. the targets script on the final database at 941 ps
+7. the targets script again at 888 ps (``TARGETS_SDC=flow/constraints/func_1125.sdc``)
+8. the read-back of the views
 
 Both configurations read ``flow/constraints/shift.sdc`` in ``shift``, since scan shift is 100 MHz in both grades. The script prints one line a step with its time and both sign-off verdicts, and fails unless every step passes and each verdict is PASS or OPEN. In run r22 of release 2.1 the stages to the views took 116 minutes on 8 threads and ``scripts/signoff.sh`` 40 minutes, beside DRC draws (run r19 of release 2.0: 92 and 28 minutes). For release 1.1 alone the earlier form took 88 minutes on 8 threads in run r09 on an otherwise idle machine (detailed route 39 minutes, the views 15.5 and ``scripts/signoff.sh`` 13.5, of which the sign-off run took 10), and 113 minutes in run r13 beside other runs. Run r15 of release 1.2, which also built and judged the ECO, took 187 minutes beside other runs. ``SIGNOFF_ARGS=--record make signoff`` renews ``runs/signoff.csv``, which is then committed, and ``signoff run CONFIG --release`` on the same build judges the recorded figures and the lock as well.
 
@@ -229,4 +236,4 @@ The sign-off runs of each release (``make signoff`` from a fresh clone, then ``s
    * - ``routing``
      - nets with a non-default rule were held to the technology LEF's spacing, not to that rule's
 
-The project's own scripts leave these parts out. The views are read back at 941 ps only. The scan flush checks shifting only, with zero delays and no capture cycle. The four-state check starts from all unknowns and runs one short sequence. The model and the bench share the specification, so a fault in the specification itself is not found by comparing them. The clock gating that saves power is seen by no bench run (a gate stuck open changes no output), only by the power figure of the sign-off run.
+The project's own scripts leave these parts out. The views are read back at the two grades' periods and budgets, not at any other. The scan flush checks shifting only, with zero delays and no capture cycle. The four-state check starts from all unknowns and runs one short sequence. The reset skew check has zero delays and makes the skew by copying register values at one edge, so it covers the command buffer and the reset pipeline's first flop, one racing word after two point writes with every tone idle, and not a fall that lands during a point write. The model and the bench share the specification, so a fault in the specification itself is not found by comparing them. The clock gating that saves power is seen by no bench run (a gate stuck open changes no output), only by the power figure of the sign-off run.
