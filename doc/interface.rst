@@ -264,7 +264,7 @@ Gate samples
 DAC output
 ----------
 
-``dac_valid`` is 0 in cycles 0 to 23 and 1 from cycle 24. ``dac_data`` is 0 while ``dac_valid`` is 0, and ``out[p]`` in cycle ``p+24``. The stream is defined in the specification (Interpolation, Pipeline timing).
+``dac_valid`` is 0 in cycles 0 to 23 and 1 from cycle 24. ``dac_data`` is 0 while ``dac_valid`` is 0, except between the fall of ``rst_n`` and the edge at which the registers reset, when it is free. It is ``out[p]`` in cycle ``p+24``. The stream is defined in the specification (Interpolation, Pipeline timing).
 
 Reset
 -----

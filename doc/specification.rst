@@ -27,7 +27,7 @@ There is one clock, ``clk``, taken from the DAC clock. Every port is synchronous
      - 1
      - scan shift at 100 MHz
 
-Every register is clocked by the rising edge of ``clk``, either directly or through one of the clock gates. The clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the wrapper ``yd_clock_gate``, with their test enable on ``scan_en``.
+Every register is clocked by the rising edge of ``clk``, either directly or through one of the clock gates. The clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the wrapper ``yd_clock_gate``, with their test enable on ``scan_en``. ``clk`` may stop high or low between edges, and the block holds its state until the next edge.
 
 Reset
 -----
@@ -346,7 +346,7 @@ A gate sample at the pins in cycle ``g`` (with ``gate_valid`` high) is in the in
 
 The limit is 32 cycles. The worst case is a sample that arrives just after the slot-0 read of a frame and is first used by a slot-0 tone of the next frame.
 
-The first affected sample ``out[4m]`` is reached only through the outer taps of both filters, a gain of 9/2048 times 32/2048 (6.9e-5). Even the largest gate step (16 full-scale tones on one channel, gain near 2, ``c1`` at its limit) moves it by less than one LSB, so it changes only where the rounding happens to flip. ``out[4m+4]`` is reached through the second filter's largest tap (gain 2.6e-3) and changes by many LSBs, so a measured latency is at most 4 cycles above the structural one, and 32 in the worst case. The bench measures the figure on the ``dac_data`` stream against the same run without the step, with stimuli whose first change lands at ``out[4m]``, and measured 28 cycles in the bench run ``gate_steps`` at commit 3e0da29.
+The first affected sample ``out[4m]`` is reached only through the outer taps of both filters, a gain of 9/2048 times 32/2048 (6.9e-5). Even the largest gate step (16 full-scale tones on one channel, gain near 2, ``c1`` at its limit) moves it by less than one LSB, so it changes only where the rounding happens to flip. The latency is counted to ``out[4m]``, the first output sample that the gate sample reaches through a nonzero tap. A step too small to change the rounding there first changes ``dac_data`` later. The bench measures the figure on the ``dac_data`` stream against the same run without the step, with stimuli whose first change lands at ``out[4m]``, and measured 28 cycles in the bench run ``gate_steps`` at commit 3e0da29.
 
 Drive-active flags and frame marker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
