@@ -88,8 +88,8 @@ These checks are the project's own. Each was seen to fail on a bad input.
      - four-state Icarus simulation from all unknowns: the four control outputs are 0 while ``rst_n`` is low and never unknown after, and ``dac_data`` is known from cycle 0
      - the context file's static clock-gate enable without the OR with reset (``dac_data`` unknown from cycle 24), and ``gate_active`` without its port gating
    * - ``tests/reset_skew/run.sh``
-     - Icarus simulation of two copies of the RTL, with ``rst_n`` falling 20 ps before (``early``) and 20 ps after (``skewed``) the edge that ends the cycle in which a word is offered. Just after that edge, the command buffer's registers named by the case (entry, count, write pointer and ready register, whole, bit by bit or from a seeded random mask) and the reset pipeline's first flop take ``early``'s values in ``skewed``, as if the fall had reached them first. After two ``ENV_POINT`` writes to point 4 the word offered is a ``GAIN`` or a third ``ENV_POINT`` to point 4, and after reset every word of all four SRAMs must hold its value from before the fall, or the third point where the reset pipeline's first flop saw the fall after the edge. 36 cases
-     - the RTL of release 2.1, in which the port gate enabled the buffer: 17 of 36 cases fail, among them point 4 reading the first point (``0xaaaa0001``) after the entry registers missed the word, points mixed from two words, and word 0 rewritten by a ``GAIN`` split across its bits
+     - Icarus simulation of two copies of the RTL, with ``rst_n`` falling 20 ps before (``early``) and 20 ps after (``skewed``) a clock edge. Just after that edge, or the next one for a late resolution, the registers named by the case take ``early``'s values in ``skewed``, as if the fall had reached them first: the command buffer's entry, count, write pointer and ready register (whole, bit by bit or from a seeded random mask), the point write's read register, the SRAMs of all lanes or of the west lanes, and the reset pipeline's first flop. The fall comes in the cycle in which a ``GAIN`` or a third ``ENV_POINT`` to point 4 is offered, or before the edge that issues, reads or writes an ``ENV_POINT`` to point 5 after a write to another word. After reset every word of all four SRAMs must hold its value from before the fall or, point by point, the new value of a word taken before it, and the four SRAMs must agree. 96 cases
+     - the RTL of release 2.1, in which the port gate enabled the buffer: 15 of 96 cases fail, among them point 4 reading the first write (``0xaaaa0001``) after the entry registers missed the word, and points mixed from two words. Variants of the current RTL with the point write's read enable taken from the synchronizer output (6 cases fail), from the reset pipeline's first flop (2), or not gated (18), and with the buffer loaded through ``cmd_ready`` (7)
    * - ``scripts/check_place.sh``
      - no unconstrained endpoint in ``func``, no constraint that names a missing object in either mode, macros inside the core, fixed, on the grid and apart, every supply pin on its net, both supply grids connected. On a global placement (``--global``, as in CI) the supply pins are first tied by the database's own rules, because the cells that the global placement adds are tied only in the place stage, and the grids are checked without the cells, which are not on the rails before legalization.
      - the first placement of this flow, with 8,668 supply pins of repair buffers untied, and a copy of the ``func`` constraints naming a missing port. With ``--global``: the global placement with its global-connect rules removed (5,708 supply pins untied), the same with the ``func`` copy naming a missing port, and one without the 392 M7 to M8 vias of VDD (grid of VDD not connected)
@@ -155,11 +155,11 @@ Continuous integration
      - an unknown control output after a minimum-length reset
    * - reset skew
      - ``tests/reset_skew/run.sh``
-     - an SRAM word changed by a word offered as ``rst_n`` falls, where the fall reaches the command buffer's registers on both sides of an edge
+     - an SRAM point that is not whole, or differs between the SRAMs, after a fall of ``rst_n`` that reaches the command unit's registers and the SRAMs on both sides of an edge
 
 It ends with a line ``N passed, N failed``. The scan chains are stitched in the place stage, which CI does not run, so their checks run in ``make check-placed`` and in the scan flush of ``make signoff``.
 
-The times of ``.ci/run`` below were measured on a fresh clone with an empty ``build/`` and an empty home, at 8 threads unless noted. The two runs with 12 steps still carried release 1.2's ECO lane (its patched copy with its vectors, and its function check), which has since left CI. The current 10 steps took 12.1 minutes at 4 threads on a fresh clone of commit 2abfe19, beside an 8-thread release run, with all 10 passed (the flow to global placement 449 s), and 12.0 minutes at 8 threads on a fresh clone of commit 16fd016, release 2.0, on an otherwise idle machine, with all 10 passed (the flow to global placement 482 s). With the spare cells, on a fresh clone of commit 7b8d2ba at 4 threads beside the 8-thread run r20, the 10 steps took 18.0 minutes, all passed (the flow to global placement 709 s).
+The times of ``.ci/run`` below were measured on a fresh clone with an empty ``build/`` and an empty home, at 8 threads unless noted. The two runs with 12 steps still carried release 1.2's ECO lane (its patched copy with its vectors, and its function check), which has since left CI. The current 10 steps took 12.1 minutes at 4 threads on a fresh clone of commit 2abfe19, beside an 8-thread release run, with all 10 passed (the flow to global placement 449 s), and 12.0 minutes at 8 threads on a fresh clone of commit 16fd016, release 2.0, on an otherwise idle machine, with all 10 passed (the flow to global placement 482 s). With the spare cells, on a fresh clone of commit 7b8d2ba at 4 threads beside the 8-thread run r20, the 10 steps took 18.0 minutes, all passed (the flow to global placement 709 s). The reset skew check makes 11 steps, which took 16.2 minutes on a fresh clone of commit aeb9ca6 at 4 threads beside the 8-thread run r23, all passed (the flow to global placement 678 s, the reset skew check 6 s, with 36 cases then).
 
 .. list-table::
    :header-rows: 1
@@ -236,4 +236,4 @@ The sign-off runs of each release (``make signoff`` from a fresh clone, then ``s
    * - ``routing``
      - nets with a non-default rule were held to the technology LEF's spacing, not to that rule's
 
-The project's own scripts leave these parts out. The views are read back at the two grades' periods and budgets, not at any other. The scan flush checks shifting only, with zero delays and no capture cycle. The four-state check starts from all unknowns and runs one short sequence. The reset skew check has zero delays and makes the skew by copying register values at one edge, so it covers the command buffer and the reset pipeline's first flop, one racing word after two point writes with every tone idle, and not a fall that lands during a point write. The model and the bench share the specification, so a fault in the specification itself is not found by comparing them. The clock gating that saves power is seen by no bench run (a gate stuck open changes no output), only by the power figure of the sign-off run.
+The project's own scripts leave these parts out. The views are read back at the two grades' periods and budgets, not at any other. The scan flush checks shifting only, with zero delays and no capture cycle. The four-state check starts from all unknowns and runs one short sequence. The reset skew check has zero delays and makes the skew by copying register values at one or two edges, so it covers the registers that it names, with every tone idle, and no other placement of the fall. The model and the bench share the specification, so a fault in the specification itself is not found by comparing them. The clock gating that saves power is seen by no bench run (a gate stuck open changes no output), only by the power figure of the sign-off run.

@@ -1,8 +1,8 @@
 `timescale 1ns/1ps
 
-// Two copies of the block get the same stimulus. In early, rst_n falls 20 ps before the edge
-// that ends the cycle in which a word is offered; in skewed, 20 ps after it. Just after that
-// edge the registers named by the case take early's values in skewed, as if the fall had
+// Two copies of the block get the same stimulus. In early, rst_n falls 20 ps before an edge;
+// in skewed, 20 ps after it. Just after that edge, or the next one where a late resolution is
+// modelled, the registers named by the case take early's values in skewed, as if the fall had
 // reached them before the edge and the others after it.
 module reset_skew_tb;
 
@@ -14,7 +14,11 @@ module reset_skew_tb;
   localparam logic [31:0] FIRST_VALUE = 32'haaaa0001;
   localparam logic [31:0] SECOND_VALUE = 32'hbbbb0002;
   localparam logic [31:0] RACING_VALUE = 32'hcccc0003;
+  localparam logic [31:0] OTHER_VALUE = 32'h2222000a;
+  localparam logic [31:0] HIGH_VALUE = 32'heeee0005;
   localparam logic [8:0] POINT = 9'd4;
+  localparam logic [8:0] HIGH_POINT = 9'd5;
+  localparam logic [8:0] OTHER_POINT = 9'd20;
 
   logic        clk = 1'b0;
   logic        early_rst_n = 1'b1;
@@ -86,9 +90,15 @@ module reset_skew_tb;
   endtask
 
   // case selection
+  // scenario offer: a word is offered in the cycle of the fall.
+  // scenario write: a point write to point 5 is under way, and the fall comes before the edge
+  // that moves it to the issue register (edge 1), starts its read (2) or its write (3).
+  string       scenario;
   string       offered;
   string       registers;
   logic        pipe_early;
+  int          fall_edge;
+  int          split_delay;
   int unsigned seed;
 
   // xorshift, so that a seed gives the same values in any simulator
@@ -115,6 +125,31 @@ module reset_skew_tb;
       skewed.g_lane[2].u_env_ram.u_ram.memory[word] = preload[word];
       skewed.g_lane[3].u_env_ram.u_ram.memory[word] = preload[word];
     end
+  endtask
+
+  task automatic copy_memory(input int lane);
+    case (lane)
+      0: begin
+        for (int word = 0; word < WORDS; word++)
+          skewed.g_lane[0].u_env_ram.u_ram.memory[word] = early.g_lane[0].u_env_ram.u_ram.memory[word];
+        skewed.g_lane[0].u_env_ram.u_ram.rd_out = early.g_lane[0].u_env_ram.u_ram.rd_out;
+      end
+      1: begin
+        for (int word = 0; word < WORDS; word++)
+          skewed.g_lane[1].u_env_ram.u_ram.memory[word] = early.g_lane[1].u_env_ram.u_ram.memory[word];
+        skewed.g_lane[1].u_env_ram.u_ram.rd_out = early.g_lane[1].u_env_ram.u_ram.rd_out;
+      end
+      2: begin
+        for (int word = 0; word < WORDS; word++)
+          skewed.g_lane[2].u_env_ram.u_ram.memory[word] = early.g_lane[2].u_env_ram.u_ram.memory[word];
+        skewed.g_lane[2].u_env_ram.u_ram.rd_out = early.g_lane[2].u_env_ram.u_ram.rd_out;
+      end
+      default: begin
+        for (int word = 0; word < WORDS; word++)
+          skewed.g_lane[3].u_env_ram.u_ram.memory[word] = early.g_lane[3].u_env_ram.u_ram.memory[word];
+        skewed.g_lane[3].u_env_ram.u_ram.rd_out = early.g_lane[3].u_env_ram.u_ram.rd_out;
+      end
+    endcase
   endtask
 
   function automatic logic [63:0] memory_word(input bit use_skewed, input int lane, input int word);
@@ -177,17 +212,23 @@ module reset_skew_tb;
   logic [1:0]   count_mask;
   logic         write_sel_mask;
   logic         ready_mask;
+  logic         read_mask;
+  logic [3:0]   memory_mask;
 
   task automatic choose_masks();
     entry_mask = '0;
     count_mask = '0;
     write_sel_mask = 1'b0;
     ready_mask = 1'b0;
+    read_mask = 1'b0;
+    memory_mask = '0;
     if (registers == "all") begin
       entry_mask = '1;
       count_mask = '1;
       write_sel_mask = 1'b1;
       ready_mask = 1'b1;
+      read_mask = 1'b1;
+      memory_mask = '1;
     end
     else if (registers == "entry") begin
       entry_mask = '1;
@@ -201,11 +242,22 @@ module reset_skew_tb;
       for (int bit_index = 0; bit_index < 120; bit_index += 2)
         entry_mask[bit_index] = 1'b1;
     end
+    else if (registers == "read") begin
+      read_mask = 1'b1;
+    end
+    else if (registers == "memories") begin
+      memory_mask = '1;
+    end
+    else if (registers == "west_memories") begin
+      memory_mask = 4'b0011;
+    end
     else if (registers == "random") begin
       entry_mask = 120'({next_random(), next_random(), next_random(), next_random()});
       count_mask = 2'(next_random());
       write_sel_mask = 1'(next_random());
       ready_mask = 1'(next_random());
+      read_mask = 1'(next_random());
+      memory_mask = 4'(next_random());
     end
     else if (registers != "none") begin
       fault($sformatf("unknown register group %s", registers));
@@ -217,61 +269,120 @@ module reset_skew_tb;
   logic [1:0]   count_value;
   logic         write_sel_value;
   logic         ready_value;
+  logic         read_value;
   logic [1:0]   pipe_value;
 
-  task automatic split();
+  // the reset pipeline's first flop, at the first edge after the fall
+  task automatic split_pipe();
+    pipe_value = {skewed.reset_pipe[1], pipe_early ? early.reset_pipe[0] : skewed.reset_pipe[0]};
+    force skewed.reset_pipe = pipe_value;
+    #0.001;
+    release skewed.reset_pipe;
+  endtask
+
+  task automatic split_registers();
     entry_value = (early.u_cmd.entry & entry_mask) | (skewed.u_cmd.entry & ~entry_mask);
     count_value = (early.u_cmd.count & count_mask) | (skewed.u_cmd.count & ~count_mask);
     write_sel_value = write_sel_mask ? early.u_cmd.write_sel : skewed.u_cmd.write_sel;
     ready_value = ready_mask ? early.u_cmd.ready_q : skewed.u_cmd.ready_q;
-    pipe_value = {skewed.reset_pipe[1], pipe_early ? early.reset_pipe[0] : skewed.reset_pipe[0]};
+    read_value = read_mask ? early.u_cmd.env_read_q : skewed.u_cmd.env_read_q;
+    for (int lane = 0; lane < 4; lane++)
+      if (memory_mask[lane])
+        copy_memory(lane);
     force skewed.u_cmd.entry = entry_value;
     force skewed.u_cmd.count = count_value;
     force skewed.u_cmd.write_sel = write_sel_value;
     force skewed.u_cmd.ready_q = ready_value;
-    force skewed.reset_pipe = pipe_value;
+    force skewed.u_cmd.env_read_q = read_value;
     #0.001;
     release skewed.u_cmd.entry;
     release skewed.u_cmd.count;
     release skewed.u_cmd.write_sel;
     release skewed.u_cmd.ready_q;
-    release skewed.reset_pipe;
+    release skewed.u_cmd.env_read_q;
   endtask
 
   // checks after reset
-  // Every word must hold its preload, but for point 4, which holds the second write. Where
-  // the reset pipeline saw the fall after the edge, the racing word was taken before the
-  // fall, and a point write may complete with it.
+  // Every word must hold its preload but for the points written. Point 4 holds the second
+  // write, or the racing word where the reset pipeline saw the fall after the edge and the
+  // word was taken before the fall. Point 5 holds its preload or, where a point write was
+  // under way at the fall, its new value. The four SRAMs must agree.
   task automatic check_memories(input bit use_skewed, input string name, input bit racing_allowed);
-    logic [63:0] expected;
-    logic [63:0] racing;
+    logic [63:0] expected [0:WORDS-1];
     logic [63:0] actual;
-    expected = preload[POINT[8:1]];
-    expected[31:0] = SECOND_VALUE;
-    racing = preload[POINT[8:1]];
-    racing[31:0] = RACING_VALUE;
+    logic [63:0] first_lane;
+    logic        point_ok;
+    for (int word = 0; word < WORDS; word++)
+      expected[word] = preload[word];
+    expected[POINT[8:1]][31:0] = SECOND_VALUE;
+    expected[OTHER_POINT[8:1]][31:0] = OTHER_VALUE;
     for (int lane = 0; lane < 4; lane++)
       for (int word = 0; word < WORDS; word++) begin
         actual = memory_word(use_skewed, lane, word);
-        if (word != POINT[8:1] && actual !== preload[word])
-          fault($sformatf("%s lane %0d word %0d is %h, expected %h", name, lane, word, actual, preload[word]));
-        if (word == POINT[8:1] && actual !== expected && !(racing_allowed && actual === racing))
-          fault($sformatf("%s lane %0d point %0d is %h, expected %h%s", name, lane, POINT, actual[31:0],
-                          SECOND_VALUE, racing_allowed ? $sformatf(" or %h", RACING_VALUE) : ""));
+        if (lane == 0 && word == POINT[8:1])
+          first_lane = actual;
+        if (lane > 0 && word == POINT[8:1] && actual !== first_lane)
+          fault($sformatf("%s lane %0d word %0d is %h, lane 0 has %h", name, lane, word, actual, first_lane));
+        if (word != POINT[8:1]) begin
+          if (actual !== expected[word])
+            fault($sformatf("%s lane %0d word %0d is %h, expected %h", name, lane, word, actual, expected[word]));
+        end
+        else begin
+          point_ok = actual[31:0] === SECOND_VALUE || (racing_allowed && actual[31:0] === RACING_VALUE);
+          if (!point_ok)
+            fault($sformatf("%s lane %0d point %0d is %h, expected %h%s", name, lane, POINT, actual[31:0],
+                            SECOND_VALUE, racing_allowed ? $sformatf(" or %h", RACING_VALUE) : ""));
+          point_ok = actual[63:32] === preload[POINT[8:1]][63:32] || (scenario == "write" && actual[63:32] === HIGH_VALUE);
+          if (!point_ok)
+            fault($sformatf("%s lane %0d point %0d is %h, expected %h%s", name, lane, HIGH_POINT, actual[63:32],
+                            preload[POINT[8:1]][63:32], scenario == "write" ? $sformatf(" or %h", HIGH_VALUE) : ""));
+        end
       end
   endtask
 
+  // rst_n falls 20 ps before the next rising edge in early and 20 ps after it in skewed
+  task automatic fall_across_edge();
+    #(PERIOD / 2 - SKEW);
+    early_rst_n = 1'b0;
+    @(posedge clk);
+    #0.001;
+    split_pipe();
+    if (split_delay == 0)
+      split_registers();
+    #(SKEW - 0.001 - (split_delay == 0 ? 0.002 : 0.001));
+    skewed_rst_n = 1'b0;
+    if (split_delay == 1) begin
+      @(posedge clk);
+      #0.001;
+      split_registers();
+    end
+  endtask
+
   initial begin
+    if (!$value$plusargs("scenario=%s", scenario))
+      scenario = "offer";
     if (!$value$plusargs("offered=%s", offered))
       offered = "gain";
     if (!$value$plusargs("registers=%s", registers))
       registers = "entry";
     if (!$value$plusargs("pipe=%b", pipe_early))
       pipe_early = 1'b1;
+    if (!$value$plusargs("fall=%d", fall_edge))
+      fall_edge = 2;
+    if (!$value$plusargs("delay=%d", split_delay))
+      split_delay = 0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (scenario != "offer" && scenario != "write") begin
+      fault($sformatf("unknown scenario %s", scenario));
+      $finish;
+    end
     if (offered != "gain" && offered != "env_point") begin
       fault($sformatf("unknown offered word %s", offered));
+      $finish;
+    end
+    if (fall_edge < 1 || fall_edge > 3 || split_delay < 0 || split_delay > 1) begin
+      fault($sformatf("fall edge %0d or split delay %0d out of range", fall_edge, split_delay));
       $finish;
     end
     random_state = 32'h9e3779b9 ^ seed;
@@ -280,30 +391,39 @@ module reset_skew_tb;
     for (int word = 0; word < WORDS; word++)
       preload[word] = {next_random(), next_random()};
     load_memories();
-
-    // power-up reset, then two writes of point 4 that retire
     reset_both();
-    send(env_point_word(POINT, FIRST_VALUE));
-    send(env_point_word(POINT, SECOND_VALUE));
-    idle(12);
-    if (early.u_cmd.count !== 2'd0 || skewed.u_cmd.count !== 2'd0)
-      fault("the command buffer is not empty before the racing word");
 
-    // the racing word, with rst_n falling on either side of the edge that ends its cycle
-    cmd_data = offered == "gain" ? gain_word() : env_point_word(POINT, RACING_VALUE);
-    cmd_valid = 1'b1;
-    #(PERIOD / 2 - SKEW);
-    if (early_ready !== 1'b1)
-      fault("cmd_ready is low in the cycle of the racing word");
-    early_rst_n = 1'b0;
-    @(posedge clk);
-    #0.001;
-    split();
-    #(SKEW - 0.002);
-    skewed_rst_n = 1'b0;
-    @(negedge clk);
-    cmd_valid = 1'b0;
-    cmd_data = '0;
+    if (scenario == "offer") begin
+      // The buffer's entry that the racing word would fill holds the first write of point 4,
+      // so a count without its entry replays that word.
+      send(env_point_word(OTHER_POINT, OTHER_VALUE));
+      send(env_point_word(POINT, FIRST_VALUE));
+      send(env_point_word(POINT, SECOND_VALUE));
+      idle(12);
+      if (early.u_cmd.count !== 2'd0 || skewed.u_cmd.count !== 2'd0)
+        fault("the command buffer is not empty before the racing word");
+      cmd_data = offered == "gain" ? gain_word() : env_point_word(POINT, RACING_VALUE);
+      cmd_valid = 1'b1;
+      if (early_ready !== 1'b1)
+        fault("cmd_ready is low in the cycle of the racing word");
+      fall_across_edge();
+      @(negedge clk);
+      cmd_valid = 1'b0;
+      cmd_data = '0;
+    end
+    else begin
+      // The last word read before the write of point 5 is word 10, not word 2, so a write
+      // without its read shows.
+      send(env_point_word(POINT, FIRST_VALUE));
+      send(env_point_word(POINT, SECOND_VALUE));
+      send(env_point_word(OTHER_POINT, OTHER_VALUE));
+      idle(12);
+      send(env_point_word(HIGH_POINT, HIGH_VALUE));
+      idle(fall_edge - 1);
+      fall_across_edge();
+      @(negedge clk);
+    end
+
     if (early_ready !== 1'b0 || skewed_ready !== 1'b0)
       fault("cmd_ready is high after rst_n fell");
 
@@ -313,10 +433,14 @@ module reset_skew_tb;
     idle(RELEASE_EDGES + 4);
 
     check_memories(1'b0, "early", 1'b0);
-    check_memories(1'b1, "skewed", !pipe_early);
+    check_memories(1'b1, "skewed", scenario == "offer" && offered == "env_point" && !pipe_early);
 
-    $display("skew: offered %s, registers %s from early, reset pipeline %s, seed %0d",
-             offered, registers, pipe_early ? "early" : "skewed", seed);
+    if (scenario == "offer")
+      $display("skew: offer, %s offered, registers %s from early, reset pipeline %s, seed %0d",
+               offered, registers, pipe_early ? "early" : "skewed", seed);
+    else
+      $display("skew: write, fall before edge %0d of point 5's write, registers %s from early %0d edges later, reset pipeline %s",
+               fall_edge, registers, split_delay, pipe_early ? "early" : "skewed");
     if (faults == 0)
       $display("SKEW PASS");
     else
