@@ -67,7 +67,7 @@ Mutants
    * - lane 1, held point of slot 3, the term ``!l1_active && valid`` of the gate enable stuck at 1
      - The slot then loads whenever its tone is at L2. After a held point is used the slot loads valid = 0, so the tone's next read at an odd point of that word goes to the SRAM instead of the slot. The word cannot change while the tone stays active, so the point is the same. Only the SRAM's clock edges differ.
    * - lane 2's slot counter, bit 1 stuck at 1 (release 2.0, where each lane counts the slot itself)
-     - The lane's L1 lookup and its one-hot L2 row both come from that counter, so slots 0 and 2, and 1 and 3, share a held point. A tone then finds its slot cleared or loaded by the other tone and reads the SRAM instead, or finds a point of the same word, which equals the SRAM because no point write runs while a tone is active. Only the SRAM's clock edges differ, and the testbench, which is locked from release 2.0 on, sees the ports only. A design assertion on the counter would not catch it either, because mutants are simulated without assertions, so the survivor stays listed. The RTL of release 2.1 is release 2.0's, and the draw is the same.
+     - The lane's L1 lookup and its one-hot L2 row both come from that counter, so slots 0 and 2, and 1 and 3, share a held point. A tone then finds its slot cleared or loaded by the other tone and reads the SRAM instead, or finds a point of the same word, which equals the SRAM because no point write runs while a tone is active. Only the SRAM's clock edges differ, and the testbench, which is locked from release 2.0 on, sees the ports only. A design assertion on the counter would not catch it either, because mutants are simulated without assertions, so the survivor stays listed. The RTL of release 2.1 is release 2.0's, and the draw is the same. On the RTL of release 2.2 (run r23) the default draw catches the same 27 of 30 and 19 of 20, with the same four survivors.
    * - lane 3, ``cos_terms``, bit 4 of row 1 stuck at 0 before the first sum
      - Row 1 is always the sine table value, because the negated step is odd. The stuck bit moves the compressor total by 16, but over all 864 table addresses at which that bit is set, the low 20 bits of the total lie at least 225 away from a rounding boundary, so the rounded cosine never changes.
 
@@ -211,7 +211,7 @@ Sign-off run
 7. the targets script again at 888 ps (``TARGETS_SDC=flow/constraints/func_1125.sdc``)
 8. the read-back of the views
 
-Both configurations read ``flow/constraints/shift.sdc`` in ``shift``, since scan shift is 100 MHz in both grades. The script prints one line a step with its time and both sign-off verdicts, and fails unless every step passes and each verdict is PASS or OPEN. In run r22 of release 2.1 the stages to the views took 116 minutes on 8 threads and ``scripts/signoff.sh`` 40 minutes, beside DRC draws (run r19 of release 2.0: 92 and 28 minutes). For release 1.1 alone the earlier form took 88 minutes on 8 threads in run r09 on an otherwise idle machine (detailed route 39 minutes, the views 15.5 and ``scripts/signoff.sh`` 13.5, of which the sign-off run took 10), and 113 minutes in run r13 beside other runs. Run r15 of release 1.2, which also built and judged the ECO, took 187 minutes beside other runs. ``SIGNOFF_ARGS=--record make signoff`` renews ``runs/signoff.csv``, which is then committed, and ``signoff run CONFIG --release`` on the same build judges the recorded figures and the lock as well.
+Both configurations read ``flow/constraints/shift.sdc`` in ``shift``, since scan shift is 100 MHz in both grades. The script prints one line a step with its time and both sign-off verdicts, and fails unless every step passes and each verdict is PASS or OPEN. In run r23 of release 2.2 the stages to the views took 99 minutes on 8 threads and ``scripts/signoff.sh`` 52 minutes, beside DRC draws (run r22 of release 2.1: 116 and 40 minutes, run r19 of release 2.0: 92 and 28 minutes). For release 1.1 alone the earlier form took 88 minutes on 8 threads in run r09 on an otherwise idle machine (detailed route 39 minutes, the views 15.5 and ``scripts/signoff.sh`` 13.5, of which the sign-off run took 10), and 113 minutes in run r13 beside other runs. Run r15 of release 1.2, which also built and judged the ECO, took 187 minutes beside other runs. ``SIGNOFF_ARGS=--record make signoff`` renews ``runs/signoff.csv``, which is then committed, and ``signoff run CONFIG --release`` on the same build judges the recorded figures and the lock as well.
 
 Not run
 -------
@@ -224,7 +224,7 @@ The sign-off runs of each release (``make signoff`` from a fresh clone, then ``s
    * - Check
      - Left out or estimated
    * - ``equiv``, ``rtl``
-     - compared with ``scan_en`` and ``test_mode`` at 0 only, so the scan outputs are not compared; in ``rtl`` 20 of 24,042 compare points in release 1.1 (21 of 21,962 in release 1.0, 22 of 24,042 in release 1.2), the L1 square registers, rest on 20,000 random cycles, not on a proof. In release 1.2 the ECO's ``equiv`` compared its netlist with a new synthesis of the patched RTL, whose structure differs everywhere, and proved the L1 square registers only with ``patience = 4``
+     - compared with ``scan_en`` and ``test_mode`` at 0 only, so the scan outputs are not compared; in ``rtl`` 20 of 24,042 compare points in release 1.1 (21 of 21,962 in release 1.0, 22 of 24,042 in release 1.2, 23 of 23,877 in release 2.2), the L1 square registers, rest on 20,000 random cycles, not on a proof. In release 1.2 the ECO's ``equiv`` compared its netlist with a new synthesis of the patched RTL, whose structure differs everywhere, and proved the L1 square registers only with ``patience = 4``
    * - ``crossings``
      - ``shift`` mode only shifts the chains and was not searched; the reset's crossing in ``shift`` is listed with a reason and not verified
    * - ``drc``
