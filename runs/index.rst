@@ -236,3 +236,13 @@ Every run of the flow that decided something, in order. Slacks are at the slow c
      - 0 judged (227 of 276 windows in 22 draws)
      - 13,088
      - ``r22-release.rst``
+   * - r23
+     - 41b0e21
+     - whole sign-off of both grades from a fresh clone with the reset mend: PASS at 941 ps with 49.21 mW and at 888 ps with 51.68 mW, ``--release`` PASS at 4add173 (release 2.2); 5 of 8 project steps, targets (utilization 54.02%) and views read-back (``gate_active[0]``, 2.27 ps) missed
+     - +12.3
+     - 0
+     - +7.6
+     - 0
+     - 0 judged (227 of 276 windows in 20 draws)
+     - 13,110
+     - ``r23-release.rst``
