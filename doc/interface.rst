@@ -269,9 +269,9 @@ DAC output
 Reset
 -----
 
-``rst_n`` may fall at any time, with or without the clock running. In the same instant ``cmd_ready``, ``dac_valid``, ``gate_active`` and ``gate_frame`` fall. No command word transfers while ``cmd_ready`` is low, so a word offered during reset is not taken. The region registers assert at the third rising edge after the fall (the fourth if the first is lost to metastability in the reset pipeline), and at the next edge every register of the block holds its reset value. Until then the block runs on, with the command link closed. An envelope write in progress either completes or is dropped as a whole. The SRAM contents survive reset. Words in the buffer and the issue register are lost.
+``rst_n`` may fall at any time, with or without the clock running. In the same instant ``cmd_ready``, ``dac_valid``, ``gate_active`` and ``gate_frame`` fall. No command word transfers while ``cmd_ready`` is low, so a word offered during reset is not taken. The region registers assert at the third rising edge after the fall (the fourth if the first is lost to metastability in the reset pipeline), and at the next edge every register of the block holds its reset value. Until then the block runs on, with the command link closed. An envelope write in progress either completes or is dropped as a whole. The SRAM contents survive reset. Words in the buffer and the issue register are lost. Reset clears every phase, so a phase step taken before it leaves no trace.
 
-A word offered in the cycle in which ``rst_n`` falls may transfer or not, because ``cmd_ready`` falls within that cycle, and the block takes it whole or not at all. It writes no SRAM, except where the fall comes so close to the edge that ends the cycle that the reset pipeline misses it there, and then an ``ENV_POINT`` completes as if it had been offered before the fall. After the reset every envelope point therefore holds its value from before the fall or the whole value of an ``ENV_POINT`` offered before the fall or in its cycle, and the four SRAMs hold the same points. Reset clears every phase, so a phase step taken before it leaves no trace.
+A word offered in the cycle in which ``rst_n`` falls may transfer or not, because ``cmd_ready`` falls within that cycle, and the block takes it whole or not at all. It writes no SRAM, except where the fall comes so close to the edge that ends the cycle that the reset pipeline misses it there, and then an ``ENV_POINT`` completes as if it had been offered before the fall. After the reset every envelope point therefore holds its value from before the fall or the whole value of an ``ENV_POINT`` offered before the fall or in its cycle, and the four SRAMs hold the same points.
 
 ``rst_n`` must stay low for at least 8 rising edges of ``clk``. After ``rst_n`` rises, cycle 0 follows the fifth rising edge at which ``rst_n`` is sampled high. In cycle 0 every tone is idle with zero frequency, amplitude and Stark coefficients, the gains are 1.0, and the filters are empty. The outputs then follow the rules above: ``cmd_ready`` high from cycle 1, ``gate_frame`` from cycle 3, ``dac_valid`` from cycle 24, and ``gate_active`` low until a pulse's first sample reaches ``dac_data``.
 

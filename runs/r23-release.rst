@@ -69,6 +69,6 @@ Release. Commit 4add173 holds the figures that this run recorded in ``runs/signo
 
 ``signoff`` does not judge the project's own rows, so these verdicts leave the two misses open, and release 2.2 is not signed off.
 
-DRC. The default draw of each configuration found no judged marker (33,878 markers in 18 rules that stock blocks also break). The 18 seeds drawn on release 2.1's layouts (4, 51, 27, 11, 54 to 61, 3, 8, 9, 17, 20 and 2) were drawn on this layout, two at a time at 3 threads, and none found a judged marker. With the default draws they reached 227 of the die's 276 windows, among them all 15 tiles that hold a spare cell (``runs/r23/drc_windows.txt``). Of the 49 windows that no draw reached, 23 lie over the two SRAM columns and the others in the corners and along the short edges.
+DRC. The default draw of each configuration found no judged marker (33,878 markers in 18 rules that stock blocks also break). The 17 seeds drawn on release 2.1's layouts (4, 51, 27, 11, 54 to 61, 3, 8, 9, 17 and 20) and seed 2 were drawn on this layout, two at a time at 3 threads, and none found a judged marker. With the default draws they reached 227 of the die's 276 windows, among them all 15 tiles that hold a spare cell (``runs/r23/drc_windows.txt``). Of the 49 windows that no draw reached, 23 lie over the two SRAM columns and the others in the corners and along the short edges.
 
 Not run: gate-level simulation with SDF delays; an area recovery or a second run to close the two misses.
