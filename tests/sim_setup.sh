@@ -1,5 +1,9 @@
 # sourced by the simulation checks; fail() is the caller's
 
+for tool in iverilog vvp python3 timeout; do
+  command -v "$tool" >/dev/null || fail "$tool not on PATH"
+done
+
 # rtl files
 # A folder must hold the files of design.json under their own names, and a
 # list names one file a line.
@@ -39,4 +43,24 @@ write_kit_models() {
   for cell in ICGx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L; do
     grep -q "^module $cell\b" "$models" || fail "no model of $cell in ${kit_models[*]}"
   done
+}
+
+# compile_simulation OUT TOP TESTBENCH VVP SECONDS [RTL_SOURCE]
+# The RTL of design.json, or of the folder or list given, with the SRAM model and the kit's
+# sequential cells.
+compile_simulation() {
+  local out=$1 top=$2 testbench=$3 image=$4 seconds=$5 source=${6:-} status
+  mkdir -p "$out" || fail "cannot create $out"
+  write_file_list "$source" "$out/files.txt"
+  write_kit_models "$out/kit_seq_l.v"
+  [ -f tb/fakeram_256x64.sv ] || fail "tb/fakeram_256x64.sv missing"
+  mapfile -t rtl < "$out/files.txt"
+  timeout "$seconds" iverilog -g2012 -s "$top" -o "$image" \
+    "$testbench" "${rtl[@]}" tb/fakeram_256x64.sv "$out/kit_seq_l.v" > "$out/compile.log" 2>&1
+  status=$?
+  if [ "$status" -ne 0 ]; then
+    tail -n 20 "$out/compile.log"
+    [ "$status" -eq 124 ] && fail "compile timed out after $seconds s"
+    fail "compile error (log: $out/compile.log)"
+  fi
 }

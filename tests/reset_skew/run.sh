@@ -9,29 +9,8 @@ fail() {
 }
 
 out=build/reset_skew
-mkdir -p "$out" || fail "cannot create $out"
-
-for tool in iverilog vvp python3 timeout; do
-  command -v "$tool" >/dev/null || fail "$tool not on PATH"
-done
-
 source tests/sim_setup.sh || fail "tests/sim_setup.sh missing"
-write_file_list "${1:-}" "$out/files.txt"
-write_kit_models "$out/kit_seq_l.v"
-
-[ -f tb/fakeram_256x64.sv ] || fail "tb/fakeram_256x64.sv missing"
-
-# compile
-mapfile -t rtl < "$out/files.txt"
-timeout 60 iverilog -g2012 -s reset_skew_tb -o "$out/skew.vvp" \
-  tests/reset_skew/reset_skew_tb.sv "${rtl[@]}" tb/fakeram_256x64.sv "$out/kit_seq_l.v" \
-  > "$out/compile.log" 2>&1
-status=$?
-if [ "$status" -ne 0 ]; then
-  tail -n 20 "$out/compile.log"
-  [ "$status" -eq 124 ] && fail "compile timed out after 60 s"
-  fail "compile error (log: $out/compile.log)"
-fi
+compile_simulation "$out" reset_skew_tb tests/reset_skew/reset_skew_tb.sv "$out/skew.vvp" 60 "${1:-}"
 
 # cases
 # A word offered as rst_n falls, with the buffer registers that see the fall before the edge,
