@@ -64,7 +64,7 @@ The mend adds 23 cells at synthesis. The new run placed and repaired the netlist
 
 ## Releases
 
-Release 2.1 (commit 18902c0) is the last release that is signed off. Release 2.2 is commit 4add173, built by run r23 (`runs/r23-release.rst`), one uninterrupted `SIGNOFF_ARGS=--record make signoff` from a fresh clone of commit 41b0e21 beside the lock with an empty `build/`. The whole `signoff` run gave SIGNOFF PASS at both grades, but the project's targets script (utilization 54.02% against 52 +-2 points) and views read-back (`gate_active[0]`, 2.27 ps against 2 ps) failed, so release 2.2 is not signed off, and both misses stand in `signoff/pending`. `signoff run --release` of both configurations on the same build at 4add173 gave SIGNOFF PASS (29 passed each), since `signoff` does not judge the project's rows. Commit 4add173 adds to 41b0e21 the recorded figures, the pending rows, run r23's files, the documents of the reset mend, three corrections of the interface and specification (`dac_data` after `rst_n` falls, the latency sentence, a stopped clock), and the reset skew check's cases with point writes under way. It changes no input of the flow, and of the inputs of `signoff` only adds the pending rows. Later commits on main change documents and records only: run r23's record, its DRC draws and this README. A tag does not travel with a fresh clone, so releases are named by commit.
+Release 2.1 (commit 18902c0) is the last release that is signed off. Release 2.2 is commit 4add173, built by run r23 (`runs/r23-release.rst`), one uninterrupted `SIGNOFF_ARGS=--record make signoff` from a fresh clone of commit 41b0e21 beside the lock with an empty `build/`. The whole `signoff` run gave SIGNOFF PASS at both grades, but the project's targets script (utilization 54.02% against 52 +-2 points) and views read-back (`gate_active[0]`, 2.27 ps against 2 ps) failed, so release 2.2 is not signed off, and both misses stand in `signoff/pending`. `signoff run --release` of both configurations on the same build at 4add173 gave SIGNOFF PASS (29 passed each), since `signoff` does not judge the project's rows. Commit 4add173 adds to 41b0e21 the recorded figures, the pending rows, run r23's files, the documents of the reset mend, three corrections of the interface and specification (`dac_data` after `rst_n` falls, the latency sentence, a stopped clock), and the reset skew check's cases with point writes under way. It changes no input of the flow, and of the inputs of `signoff` only adds the pending rows. Later commits on main add run r23's record, its DRC draws and this README, and move the compile step that the two reset simulations share into `tests/sim_setup.sh`, which changes no check's cases or verdicts. A tag does not travel with a fresh clone, so releases are named by commit.
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
