@@ -169,7 +169,7 @@ $(VIEW_WORK)/reference_%.txt: $(VIEW_INPUTS) flow/constraints/func.sdc
 # the model step also writes the early model (yaqui_dds_CORNER_early.lib) and the reference's
 # arrival (yaqui_dds_CORNER_reference.tcl)
 $(VIEWS)/yaqui_dds_%.lib: $(VIEW_WORK)/reference_%.txt $(VIEW_INPUTS) flow/constraints/func.sdc \
-  flow/derate_sdf.py flow/early_liberty.py
+  flow/derate_sdf.py flow/output_arcs.py
 	@$(call run,views_$*,VIEW_CORNER=$* VIEW_STEP=model $(OPENROAD) flow/views.tcl)
 
 # each model read back as a black box against the block's own timing, one corner a session

@@ -125,7 +125,7 @@ Hand-off views
 
 The abstract is ``write_abstract_lef -bloat_occupied_layers`` of the final database, with two changes. The floorplan makes pins of the M9 straps only, so the M8 straps are added to the supply pins first, and the obstructions on M8, M9 and the implant layers are taken out of the written file, since on M8 and M9 the block has nothing but its straps.
 
-The timing models are written from ``func.sdc`` without its driving cells and output load, because ``write_timing_model`` counts a port's driving cell into the model and the top level drives the pins again. In run r07 at SS the clock port's driving cell added 36 ps to every clock-to-output arc. Each input is given instead the slew that its driving cell gives it, since the model's setup and hold values are single numbers. ``write_timing_model`` also ignores ``set_timing_derate``, so the corner's delays are written to an SDF file, derated as in ``func.sdc`` and annotated back before the model is written. The models therefore contain the block's derates and no clock uncertainty, and a top level must set the derate of the block's instance to 1.0. The two grades share their derates and drivers, and a model holds no period or budget, so the one set of models serves both grades. A top level at 888 ps takes its budgets from ``yaqui_dds_func_1125.sdc``.
+The timing models are written from ``func.sdc`` without its driving cells and output load, because ``write_timing_model`` counts a port's driving cell into the model and the top level drives the pins again. In run r07 at SS the clock port's driving cell added 36 ps to every clock-to-output arc. Each input is given instead the slew that its driving cell gives it, since the model's setup and hold values are single numbers. ``write_timing_model`` also ignores ``set_timing_derate``, so the corner's delays are written to an SDF file, derated as in ``func.sdc`` and annotated back before the model is written. Its clock-to-output tables come from the output driver's Liberty table at a lumped load, which leaves out the resistance of the wire between the driver and the pin, so they are replaced by the arrivals and slews measured at each output on the extracted wires, with the derates of ``func.sdc``, at seven loads from 0 to 46.08 fF. A table's load is the whole capacitance of the output net, the model pin's own capacitance (the block's wire) included, as a top level counts it. The models therefore contain the block's derates and no clock uncertainty, and a top level must set the derate of the block's instance to 1.0. The two grades share their derates and drivers, and a model holds no period or budget, so the one set of models serves both grades. A top level at 888 ps takes its budgets from ``yaqui_dds_func_1125.sdc``.
 
 A Liberty arc has one delay. The clock-to-output arcs of ``yaqui_dds_CORNER.lib`` follow the longest path with late delays, and those of ``yaqui_dds_CORNER_early.lib`` the shortest path with early delays. A top level must read both, or hold at the block's outputs reads up to 111 ps better than the block's own timing (r07, SS). The SRAMs have a typical view only, but in ``func`` no path from an input port or to an output port passes through an SRAM (r07, SS), so the models' arcs do not rest on that view.
 

@@ -86,6 +86,42 @@ puts $file [format "set reference_late %.2f" [get_property $reference arrival_ma
 puts $file [format "set reference_early %.2f" [get_property $reference arrival_min_rise]]
 close $file
 
+# Clock-to-output arcs, measured. write_timing_model takes each output's delay from its
+# driver's Liberty table at a lumped load, so the wire from the driver to the pin adds
+# capacitance but no resistance, and its early arcs would be the longest paths. In run r23 the
+# 16 um of wire from gate_active[0]'s output buffer to its pin made the 5 fF board load 2.1 ps
+# later in the block's own timing than in the model. Each output's latest and earliest
+# arrival and slew are therefore measured on the extracted wires at every load of the table,
+# with the derates of func.sdc. Every output comes from a register on clk and no input reaches
+# one in func, so a port's arrival is that of its paths from the clock. The parasitics are
+# read again after each set_load, because the timer otherwise keeps the wire that it reduced
+# for the earlier load, or drops it.
+set output_loads {0 1.44 2.88 5.76 11.52 23.04 46.08}
+set measured $work/outputs_$corner.txt
+set file [open $measured w]
+puts $file "# port load rise_max rise_max_slew fall_max fall_max_slew rise_min rise_min_slew fall_min fall_min_slew"
+foreach load $output_loads {
+  set_load $load [all_outputs]
+  read_spef $results/final.spef
+  foreach port [all_outputs] {
+    set pin [sta::get_port_pin $port]
+    set line "[get_full_name $port] $load"
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_${side}_$edge]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+          error "views: [get_full_name $port] has no $side $edge arrival from the clock ($arrival)"
+        }
+        append line [format " %.4f %.4f" $arrival [get_property $pin slew_${side}_$edge]]
+      }
+    }
+    puts $file $line
+  }
+}
+close $file
+set_load 0 [all_outputs]
+read_spef $results/final.spef
+
 # write_timing_model ignores set_timing_derate, so its model would be nominal. The corner's
 # delays are therefore written out, derated as in func.sdc, and annotated back before the
 # model is written: min delays by the early derate, max delays by the late one.
@@ -99,31 +135,12 @@ puts [exec python3 flow/derate_sdf.py $delays $work/delays_${corner}_derated.sdf
 suppress_message STA 191
 read_sdf $work/delays_${corner}_derated.sdf
 report_annotated_delay
-write_timing_model -library_name yaqui_dds_$corner -cell_name yaqui_dds $views/yaqui_dds_$corner.lib
+set written $work/written_$corner.lib
+write_timing_model -library_name yaqui_dds_$corner -cell_name yaqui_dds $written
 
-# A Liberty arc has one delay, and the model's clock-to-output arcs are the late ones, which
-# hide hold misses at the top level. The early model, read with -min, takes those arcs from a
-# model written from early delays only, and its other arcs from the model above.
-puts [exec python3 flow/derate_sdf.py $delays $work/delays_${corner}_early.sdf {*}$derates --early]
-read_sdf $work/delays_${corner}_early.sdf
-write_timing_model -library_name yaqui_dds_${corner}_early -cell_name yaqui_dds $work/early_$corner.lib
-
-# shortest path to each output. The delays are derated already, so the derates are taken off.
-unset_timing_derate
-set shifts $work/early_shifts_$corner.txt
-set file [open $shifts w]
-foreach port [all_outputs] {
-  set line [get_full_name $port]
-  foreach edge {rise fall} {
-    foreach side {max min} {
-      set path [lindex [find_timing_paths -from [all_registers -clock_pins] -${edge}_to $port \
-        -path_delay $side] 0]
-      set arrival($side) [get_property [lindex [get_property $path points] end] arrival]
-    }
-    append line [format " %.4f" [expr {$arrival(max) - $arrival(min)}]]
-  }
-  puts $file $line
-}
-close $file
-puts [exec python3 flow/early_liberty.py $views/yaqui_dds_$corner.lib $work/early_$corner.lib \
-  $shifts $views/yaqui_dds_${corner}_early.lib yaqui_dds_${corner}_early]
+# A Liberty arc has one delay, so the late model carries the latest arrivals and the early
+# model, read with -min, the earliest. Both keep the written model's other groups.
+puts [exec python3 flow/output_arcs.py $written $measured max $views/yaqui_dds_$corner.lib \
+  yaqui_dds_$corner]
+puts [exec python3 flow/output_arcs.py $written $measured min $views/yaqui_dds_${corner}_early.lib \
+  yaqui_dds_${corner}_early]
