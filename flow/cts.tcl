@@ -158,6 +158,10 @@ foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
 }
 set hold_classes [hold_endpoint_classes $hold_margin]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+# where a delay cell would cost setup, buffers finish the padding
 repair_timing -hold -hold_margin $hold_margin
 write_hold_buffers $out/reports/cts_hold_buffers.txt $before_hold
 write_hold_classes $out/reports/cts_hold_classes.txt $before_hold $hold_classes $hold_margin

@@ -51,6 +51,10 @@ global_route -end_incremental -congestion_report_file $out/reports/route_congest
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+# where a delay cell would cost setup, buffers finish the padding
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

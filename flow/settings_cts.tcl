@@ -20,6 +20,11 @@ set clock_gate_cluster_size 8
 set clock_gate_cluster_diameter 30
 set setup_margin 10
 set hold_margin 10
+# Hold padding is built from the delay cells, which the platform's dont-use list bars with the
+# other xp cells. At SS an HB4xp67 gives about 67 ps in the width of 1.4 BUFx2 cells, which
+# give 24 ps each, and run r23's 768 BUFx2 hold buffers, most of them in chains at the gate
+# inputs, took utilization over the band's top.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # leaves later than this after the mean register arrival at slow get their own branch buffer,
 # where their registers have this much setup slack beyond the offset (ps)
 set late_leaf_threshold 15
