@@ -60,7 +60,7 @@ Every port budget counts from the mean clock arrival at the block's registers, i
 
 Scan shift runs at 100 MHz (10 ns) in both grades, and the scan and test ports then have 40% of the period outside the block.
 
-The block's hold slack at FF is small. In run r23 (release 2.2) the worst path is +7.6 ps in both grades, on a scan link between two registers of lane 2's L7 stage (release 2.1, run r22: +2.4 ps on the scan input of a register of the first filter fed from the second filter; release 2.0, run r19: +2.8 ps on the same path). In run r15 (release 1.2) the worst path was +5.2 ps (lane 1's held-point word register to its SRAM's chip enable), after the 8 ps hold uncertainty (release 1.1: +6.9 ps on a scan link in lane 0, release 1.0: +2.6 ps). The block leaves no further margin for a top level that times it flat with its own extraction, where hold inside a block can read a few picoseconds worse than in the block alone, so such a top level should check the block's internal hold paths at FF rather than rely on this figure.
+The block's hold slack at FF is small. In run r25 (release 2.3) the worst path is +7.7 ps in both grades, on a scan link from lane 0's L5 active register to an L2 envelope register (release 2.1, run r22: +2.4 ps on the scan input of a register of the first filter fed from the second filter; release 2.0, run r19: +2.8 ps on the same path). In run r15 (release 1.2) the worst path was +5.2 ps (lane 1's held-point word register to its SRAM's chip enable), after the 8 ps hold uncertainty (release 1.1: +6.9 ps on a scan link in lane 0, release 1.0: +2.6 ps). The block leaves no further margin for a top level that times it flat with its own extraction, where hold inside a block can read a few picoseconds worse than in the block alone, so such a top level should check the block's internal hold paths at FF rather than rely on this figure.
 
 ``rst_n`` is asynchronous. It may fall at any time and must stay low for at least 8 rising edges of ``clk``; the block releases it internally on a clock edge. ``scan_en`` and ``test_mode`` must be held at 0 in mission mode.
 
@@ -131,7 +131,7 @@ A Liberty arc has one delay. The clock-to-output arcs of ``yaqui_dds_CORNER.lib`
 
 The ``func`` budgets count from the register nearest the block's mean clock arrival, at its late arrival for ``-max`` and its early arrival for ``-min``. A top level that times the block by its model has only the ``clk`` pin, so it must count the budgets from that pin plus the arrival in ``yaqui_dds_CORNER_reference.tcl``. An input delay is then ``-reference_pin`` the instance's ``clk`` pin with the budget plus ``reference_late`` for ``-max`` and ``reference_early`` for ``-min``, and an output delay the budget less ``reference_late`` for ``-max`` and less ``reference_early`` for ``-min``. ``scripts/check_views.sdc`` applies them so.
 
-``make check-views`` reads the views back in this way and compares them with the block's own timing at 941 ps with ``func.sdc`` and at 888 ps with ``func_1125.sdc`` (Verification, Project checks). On release 2.0's layout (run r19) the models agreed with the flat timing within 1.68 ps at both grades and all three corners. On run r07 the models gave the block's worst setup and hold slack at every interface within 1.5 ps at all three corners. On the views of run r08's layout, written by commit 397781e, they agreed within 1.62 ps, inside the sign-off run of release 1.0 (run r10) within 1.33 ps, inside that of release 1.1 (run r13) within 1.55 ps and inside that of release 1.2 (run r15) within 1.63 ps, at all three corners. In each, the abstract's pins, supply straps and obstructions matched the layout.
+``make check-views`` reads the views back in this way and compares them with the block's own timing at 941 ps with ``func.sdc`` and at 888 ps with ``func_1125.sdc`` (Verification, Project checks). On release 2.3's layout (run r25) every row agreed within 0.60 ps and every output row within 0.20 ps, at both grades and all three corners. On release 2.0's layout (run r19) the models agreed with the flat timing within 1.68 ps at both grades and all three corners. On run r07 the models gave the block's worst setup and hold slack at every interface within 1.5 ps at all three corners. On the views of run r08's layout, written by commit 397781e, they agreed within 1.62 ps, inside the sign-off run of release 1.0 (run r10) within 1.33 ps, inside that of release 1.1 (run r13) within 1.55 ps and inside that of release 1.2 (run r15) within 1.63 ps, at all three corners. In each, the abstract's pins, supply straps and obstructions matched the layout.
 
 Spare cells
 -----------
@@ -141,7 +141,7 @@ From release 2.1 the layout holds 12 clusters of spare cells for metal-only chan
 Releases
 --------
 
-Release 2.2 mends the command unit's reset behaviour (specification, Reset) and was built by run r23, which passed the whole ``signoff`` run at both grades, while two of the project's own checks miss by small margins, so it is not signed off (see the README). Its outline and pins are release 2.1's. Release 2.1 is signed off at both grades by run r22, and release 2.0 by run r19 (see the README for their commits). Release 2.1 has release 2.0's RTL, pins, outline and abstract, byte for byte the same LEF, and adds the spare cells, so a top level placed with release 2.0 needs no change of floorplan, pins or power connection, while the GDS, netlist, SPEF and timing models change. ``make signoff`` builds its one layout from the RTL and judges it in both grades, by ``signoff/yaqui_dds.toml`` at 941 ps and ``signoff/yaqui_dds_1125.toml`` at 888 ps, which read the same results folder. Its RTL was changed for 888 ps without adding a stage, so every port signal keeps its cycle.
+Release 2.3 is signed off at both grades by run r25. It carries the command unit's reset mend (specification, Reset), which release 2.2 first built without signing it off, on a layout whose hold padding uses delay cells, and its timing models take their clock-to-output arcs from the block's own timing. Its outline and pins are release 2.1's. Release 2.1 is signed off at both grades by run r22, and release 2.0 by run r19 (see the README for their commits). Release 2.1 has release 2.0's RTL, pins, outline and abstract, byte for byte the same LEF, and adds the spare cells, so a top level placed with release 2.0 needs no change of floorplan, pins or power connection, while the GDS, netlist, SPEF and timing models change. ``make signoff`` builds its one layout from the RTL and judges it in both grades, by ``signoff/yaqui_dds.toml`` at 941 ps and ``signoff/yaqui_dds_1125.toml`` at 888 ps, which read the same results folder. Its RTL was changed for 888 ps without adding a stage, so every port signal keeps its cycle.
 
 Release 1.2 is commit 0b4f93d, tagged v1.2, and can still be built from that commit. It added ``TONE_PHASE_STEP`` to release 1.1 as an ECO on release 1.1's final layout, with a sign-off configuration of its own that froze ports, pins, outline, placement and clock tree against release 1.1's database. Run r15, one ``make signoff`` from a fresh clone of commit 3d2763e, passed the whole ``signoff`` run of both configurations with SIGNOFF PASS, and ``signoff run --release`` of each at 0b4f93d passed. Its views came from the ECO's final layout by the same rules as release 1.1's. The abstract was byte for byte that of release 1.1, so a top level placed with release 1.1 needed no change of floorplan, pins or power connection, while the GDS, netlist, SPEF and timing models changed. The DRC deck ran in 24 draws on the ECO's layout and reached 156 of the 157 windows where the ECO added or removed a cell or changed a net's routing. The other one holds only 6 rerouted nets. The run is recorded in "Run r15: release 1.2, the phase-step ECO".
 

@@ -402,7 +402,7 @@ Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. In the RTL ``s
 Size and margins
 ----------------
 
-The plan estimated 53,500 cells. The first synthesis (run r01, commit 033fac0) gave 78,398 cells, 12,535 um2 with the four SRAMs, and the planned size was corrected to it. The restructured lane of commit c6f1867, mapped with a delay target for ABC (run r03, commit ecaa1c7), gives 72,309 cells. Each lane maps to about 12,700 cells, because every wide product is split over two stages and every register resets, while the context file, with 4:1 read muxes, maps to 7,781 cells rather than the 17,000 estimated for 16:1 muxes. The specification's ceiling of 107,000 cells leaves 37% of margin. The held envelope points and the clock gates of release 1.1 add 1,139 cells at synthesis (73,444 in run r13, 11,951 um2 with the SRAMs), most of them the 656 held-point flops of the four lanes, and the final layout holds 75,855 cells with 10,148 um2 of cell area, 53.8% of the core with the SRAMs. The RTL of release 2.0, with the phase step and the changes for 888 ps, gives 73,664 cells and 11,979 um2 with the SRAMs at synthesis, and its final layout holds 76,283 cells with 10,174.5 um2 of cell area, 53.91% of the core (run r19). Release 2.1 adds the 12 spare clusters (108 cells, 11.4 um2) to the same netlist, and its final layout holds 76,268 cells with 10,177.4 um2 of cell area, 53.92% of the core (run r22), since it needed 69 fewer hold buffers. The reset mend of release 2.2 gives 73,687 cells at synthesis, and its final layout holds 76,485 cells with 10,199.6 um2 of cell area, 54.02% of the core (run r23), 0.02 points over the band, with 768 hold buffers and 974 timing-repair buffers against release 2.1's 699 and 868.
+The plan estimated 53,500 cells. The first synthesis (run r01, commit 033fac0) gave 78,398 cells, 12,535 um2 with the four SRAMs, and the planned size was corrected to it. The restructured lane of commit c6f1867, mapped with a delay target for ABC (run r03, commit ecaa1c7), gives 72,309 cells. Each lane maps to about 12,700 cells, because every wide product is split over two stages and every register resets, while the context file, with 4:1 read muxes, maps to 7,781 cells rather than the 17,000 estimated for 16:1 muxes. The specification's ceiling of 107,000 cells leaves 37% of margin. The held envelope points and the clock gates of release 1.1 add 1,139 cells at synthesis (73,444 in run r13, 11,951 um2 with the SRAMs), most of them the 656 held-point flops of the four lanes, and the final layout holds 75,855 cells with 10,148 um2 of cell area, 53.8% of the core with the SRAMs. The RTL of release 2.0, with the phase step and the changes for 888 ps, gives 73,664 cells and 11,979 um2 with the SRAMs at synthesis, and its final layout holds 76,283 cells with 10,174.5 um2 of cell area, 53.91% of the core (run r19). Release 2.1 adds the 12 spare clusters (108 cells, 11.4 um2) to the same netlist, and its final layout holds 76,268 cells with 10,177.4 um2 of cell area, 53.92% of the core (run r22), since it needed 69 fewer hold buffers. The reset mend gives 73,687 cells at synthesis. With hold padded by delay cells, release 2.3's final layout holds 76,175 cells with 10,188.2 um2 of cell area, 53.97% of the core (run r25), among them 446 hold cells (release 2.1: 699 buffers) and 987 timing-repair buffers (release 2.1: 868).
 
 .. list-table::
    :header-rows: 1
@@ -567,7 +567,7 @@ Count. The final layout of release 2.0 used 53.91% of the core, which left 21.8 
 
 Placement. The global placement stage makes the clusters once every cell is placed, so the placed database that CI checks holds them. The control registers are found by name in 16 groups (``flow/control.tcl``): the command unit's issue, count, ready and select registers; the gate front end's flag, history, countdown and valid registers; the summation's and the filters' slot counters and the output valid and frame registers; and, for each lane, its active, position, end, read and gate-channel registers (control), its held-point valid and word registers and L2 row (held), and the ``l1_base`` registers that the phase step enters. Starting from eight registers in turn, the clusters are seeded farthest first and moved to the point that minimizes the largest distance to the registers nearest them, and the placement with the smallest largest distance is kept. A cluster that lands on an SRAM, its halo or the channel between two SRAMs moves off it. Each cluster takes the name of the group that most of its registers belong to (``spare_lane0_control_1``, for example), and its cells stand side by side in one row. Every control register lies within 30 um, measured along x plus along y, of the middle of a cluster.
 
-Fix margin. One spare gate on a path costs its own delay and the wire out to the cluster and back. A NAND2xp5 in LVT at SS gives 17.4 ps into a flop's D pin and 8.0 ps more for each fF of load, and signal wire has 0.173 fF/um, so a gate 10 um away costs about 45 ps. A Vt cannot change in metal, so a group whose setup slack at SS is below that cost cannot take a spare gate on its worst path, and a fix there needs a change of base layers. The targets script reports the margin of each group (``fix_margin_*``). On the final layout of run r23:
+Fix margin. One spare gate on a path costs its own delay and the wire out to the cluster and back. A NAND2xp5 in LVT at SS gives 17.4 ps into a flop's D pin and 8.0 ps more for each fF of load, and signal wire has 0.173 fF/um, so a gate 10 um away costs about 45 ps. A Vt cannot change in metal, so a group whose setup slack at SS is below that cost cannot take a spare gate on its worst path, and a fix there needs a change of base layers. The targets script reports the margin of each group (``fix_margin_*``). On the final layout of run r25:
 
 .. list-table::
    :header-rows: 1
@@ -581,118 +581,118 @@ Fix margin. One spare gate on a path costs its own delay and the wire out to the
      - Margin at 941 ps
    * - command unit
      - ``u_cmd.count[1]_reg/D``
-     - +119.2 ps
+     - +151.5 ps
      - 16.8 um
      - 64.0 ps
-     - +55.2 ps
-     - +85.2 ps
+     - +87.5 ps
+     - +117.5 ps
    * - gate front end
      - ``u_gate_io.valid_q_reg/D``
-     - +46.9 ps
-     - 10.8 um
-     - 47.3 ps
-     - -0.4 ps
-     - +18.6 ps
+     - +26.3 ps
+     - 10.7 um
+     - 47.1 ps
+     - -20.8 ps
+     - -1.8 ps
    * - summation
      - ``region_q[3]_reg/D``
-     - +627.6 ps
+     - +627.2 ps
      - 15.7 um
      - 60.9 ps
-     - +566.7 ps
-     - +619.7 ps
+     - +566.3 ps
+     - +619.3 ps
    * - output valid and frame
      - ``u_hb2.valid_reg/D``
-     - +339.3 ps
+     - +339.6 ps
      - 1.4 um
      - 21.3 ps
-     - +318.0 ps
-     - +371.0 ps
+     - +318.3 ps
+     - +371.3 ps
    * - lane 0 control
      - ``g_lane[0].u_lane.l1_read_reg/D``
-     - +235.6 ps
+     - +224.4 ps
      - 13.6 um
      - 55.0 ps
-     - +180.6 ps
-     - +233.6 ps
+     - +169.4 ps
+     - +222.4 ps
    * - lane 0 held point
      - ``g_lane[0].u_lane.g_held[3].word[7]_reg/D``
-     - +195.5 ps
+     - +197.6 ps
      - 3.2 um
      - 26.1 ps
-     - +169.3 ps
-     - +222.3 ps
+     - +171.4 ps
+     - +224.4 ps
    * - lane 0 phase step (l1_base)
      - ``g_lane[0].u_lane.l1_base[26]_reg/D``
-     - +35.4 ps
+     - +35.2 ps
      - 19.5 um
      - 71.3 ps
-     - -35.9 ps
-     - +17.1 ps
+     - -36.1 ps
+     - +16.9 ps
    * - lane 1 control
      - ``g_lane[1].u_lane.l1_read_reg/D``
-     - +224.5 ps
+     - +225.7 ps
      - 18.8 um
      - 69.5 ps
-     - +154.9 ps
-     - +207.9 ps
+     - +156.2 ps
+     - +209.2 ps
    * - lane 1 held point
      - ``g_lane[1].u_lane.g_held[0].word[2]_reg/D``
-     - +233.6 ps
+     - +232.8 ps
      - 3.4 um
      - 26.8 ps
-     - +206.8 ps
-     - +259.8 ps
+     - +206.0 ps
+     - +259.0 ps
    * - lane 1 phase step (l1_base)
      - ``g_lane[1].u_lane.l1_base[27]_reg/D``
-     - +21.9 ps
+     - +18.5 ps
      - 10.8 um
      - 47.3 ps
-     - -25.4 ps
-     - +27.6 ps
+     - -28.8 ps
+     - +24.2 ps
    * - lane 2 control
      - ``g_lane[2].u_lane.l0_channel[5]_reg/D``
-     - +173.6 ps
-     - 16.7 um
-     - 63.6 ps
-     - +110.1 ps
-     - +163.1 ps
+     - +157.0 ps
+     - 16.8 um
+     - 63.8 ps
+     - +93.2 ps
+     - +146.2 ps
    * - lane 2 held point
      - ``g_lane[2].u_lane.g_held[3].valid_reg/D``
-     - +338.6 ps
+     - +337.9 ps
      - 2.5 um
      - 24.3 ps
-     - +314.3 ps
-     - +367.3 ps
+     - +313.6 ps
+     - +366.6 ps
    * - lane 2 phase step (l1_base)
-     - ``g_lane[2].u_lane.l1_base[25]_reg/D``
-     - +31.0 ps
-     - 4.7 um
-     - 30.5 ps
-     - +0.5 ps
-     - +53.5 ps
+     - ``g_lane[2].u_lane.l1_base[26]_reg/D``
+     - +30.6 ps
+     - 6.1 um
+     - 34.2 ps
+     - -3.6 ps
+     - +49.4 ps
    * - lane 3 control
-     - ``g_lane[3].u_lane.l0_channel[2]_reg/D``
-     - +224.8 ps
-     - 16.8 um
-     - 63.9 ps
-     - +160.9 ps
-     - +213.9 ps
+     - ``g_lane[3].u_lane.l0_channel[1]_reg/D``
+     - +222.5 ps
+     - 19.6 um
+     - 71.5 ps
+     - +151.0 ps
+     - +204.0 ps
    * - lane 3 held point
      - ``g_lane[3].u_lane.g_held[3].word[7]_reg/D``
-     - +308.0 ps
+     - +315.3 ps
      - 15.2 um
      - 59.3 ps
-     - +248.7 ps
-     - +301.7 ps
+     - +256.0 ps
+     - +309.0 ps
    * - lane 3 phase step (l1_base)
-     - ``g_lane[3].u_lane.l1_base[27]_reg/D``
-     - +19.8 ps
-     - 13.9 um
-     - 56.0 ps
-     - -36.2 ps
-     - +16.8 ps
+     - ``g_lane[3].u_lane.l1_base[26]_reg/D``
+     - +25.4 ps
+     - 12.8 um
+     - 52.8 ps
+     - -27.4 ps
+     - +25.6 ps
 
-The margin is that of each group's worst path, and a fix on another path of a group can have more room. At 888 ps four groups are negative, so a fix on their worst paths needs a change of base layers: the gate front end (its ``valid_q`` register, fed from ``gate_valid`` inside the gate interface's 282 ps) and the phase-step registers ``l1_base`` of lanes 0, 1 and 3. Lane 2's ``l1_base`` has +0.5 ps, which leaves no practical room, and is counted with them. At 941 ps every group is positive, the phase-step registers by 16.8 ps or more and the gate front end by 18.6 ps. Every other group has at least 55 ps at 888 ps.
+The margin is that of each group's worst path, and a fix on another path of a group can have more room. At 888 ps five groups are negative, so a fix on their worst paths needs a change of base layers: the gate front end (its ``valid_q`` register, fed from ``gate_valid`` inside the gate interface's 282 ps) and the phase-step registers ``l1_base`` of all four lanes. At 941 ps the gate front end is negative too (-1.8 ps), since its input now carries a delay cell for hold, and the phase-step registers have 16.9 ps or more. Every other group has at least 87 ps at 888 ps.
 
 Sign-off names
 --------------

@@ -159,7 +159,7 @@ Continuous integration
 
 It ends with a line ``N passed, N failed``. The scan chains are stitched in the place stage, which CI does not run, so their checks run in ``make check-placed`` and in the scan flush of ``make signoff``.
 
-The times of ``.ci/run`` below were measured on a fresh clone with an empty ``build/`` and an empty home, at 8 threads unless noted. The two runs with 12 steps still carried release 1.2's ECO lane (its patched copy with its vectors, and its function check), which has since left CI. The current 10 steps took 12.1 minutes at 4 threads on a fresh clone of commit 2abfe19, beside an 8-thread release run, with all 10 passed (the flow to global placement 449 s), and 12.0 minutes at 8 threads on a fresh clone of commit 16fd016, release 2.0, on an otherwise idle machine, with all 10 passed (the flow to global placement 482 s). With the spare cells, on a fresh clone of commit 7b8d2ba at 4 threads beside the 8-thread run r20, the 10 steps took 18.0 minutes, all passed (the flow to global placement 709 s). The reset skew check makes 11 steps, which took 16.2 minutes on a fresh clone of commit aeb9ca6 at 4 threads beside the 8-thread run r23, all passed (the flow to global placement 678 s, the reset skew check 6 s, with 36 cases then), and 19.1 minutes on a fresh clone of commit acf4067 at 4 threads beside another CI run, all passed (the reset skew check 12 s, with 96 cases).
+The times of ``.ci/run`` below were measured on a fresh clone with an empty ``build/`` and an empty home, at 8 threads unless noted. The two runs with 12 steps still carried release 1.2's ECO lane (its patched copy with its vectors, and its function check), which has since left CI. The current 10 steps took 12.1 minutes at 4 threads on a fresh clone of commit 2abfe19, beside an 8-thread release run, with all 10 passed (the flow to global placement 449 s), and 12.0 minutes at 8 threads on a fresh clone of commit 16fd016, release 2.0, on an otherwise idle machine, with all 10 passed (the flow to global placement 482 s). With the spare cells, on a fresh clone of commit 7b8d2ba at 4 threads beside the 8-thread run r20, the 10 steps took 18.0 minutes, all passed (the flow to global placement 709 s). The reset skew check makes 11 steps, which took 16.2 minutes on a fresh clone of commit aeb9ca6 at 4 threads beside the 8-thread run r23, all passed (the flow to global placement 678 s, the reset skew check 6 s, with 36 cases then), 19.1 minutes on a fresh clone of commit acf4067 at 4 threads beside another CI run, all passed (the reset skew check 12 s, with 96 cases), and 17.0 minutes on a fresh clone of commit 7e4b5b6 at 4 threads beside the 8-thread run r25, all passed (the flow to global placement 704 s).
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +211,7 @@ Sign-off run
 7. the targets script again at 888 ps (``TARGETS_SDC=flow/constraints/func_1125.sdc``)
 8. the read-back of the views
 
-Both configurations read ``flow/constraints/shift.sdc`` in ``shift``, since scan shift is 100 MHz in both grades. The script prints one line a step with its time and both sign-off verdicts, and fails unless every step passes and each verdict is PASS or OPEN. In run r23 of release 2.2 the stages to the views took 99 minutes on 8 threads and ``scripts/signoff.sh`` 52 minutes, beside DRC draws (run r22 of release 2.1: 116 and 40 minutes, run r19 of release 2.0: 92 and 28 minutes). For release 1.1 alone the earlier form took 88 minutes on 8 threads in run r09 on an otherwise idle machine (detailed route 39 minutes, the views 15.5 and ``scripts/signoff.sh`` 13.5, of which the sign-off run took 10), and 113 minutes in run r13 beside other runs. Run r15 of release 1.2, which also built and judged the ECO, took 187 minutes beside other runs. ``SIGNOFF_ARGS=--record make signoff`` renews ``runs/signoff.csv``, which is then committed, and ``signoff run CONFIG --release`` on the same build judges the recorded figures and the lock as well.
+Both configurations read ``flow/constraints/shift.sdc`` in ``shift``, since scan shift is 100 MHz in both grades. The script prints one line a step with its time and both sign-off verdicts, and fails unless every step passes and each verdict is PASS or OPEN. In run r25 of release 2.3 the stages to the views took 102 minutes on 8 threads and ``scripts/signoff.sh`` 32 minutes, beside CI and then DRC draws (run r23: 99 and 52 minutes, run r22 of release 2.1: 116 and 40 minutes, run r19 of release 2.0: 92 and 28 minutes). For release 1.1 alone the earlier form took 88 minutes on 8 threads in run r09 on an otherwise idle machine (detailed route 39 minutes, the views 15.5 and ``scripts/signoff.sh`` 13.5, of which the sign-off run took 10), and 113 minutes in run r13 beside other runs. Run r15 of release 1.2, which also built and judged the ECO, took 187 minutes beside other runs. ``SIGNOFF_ARGS=--record make signoff`` renews ``runs/signoff.csv``, which is then committed, and ``signoff run CONFIG --release`` on the same build judges the recorded figures and the lock as well.
 
 Not run
 -------
@@ -224,7 +224,7 @@ The sign-off runs of each release (``make signoff`` from a fresh clone, then ``s
    * - Check
      - Left out or estimated
    * - ``equiv``, ``rtl``
-     - compared with ``scan_en`` and ``test_mode`` at 0 only, so the scan outputs are not compared; in ``rtl`` 20 of 24,042 compare points in release 1.1 (21 of 21,962 in release 1.0, 22 of 24,042 in release 1.2, 23 of 23,877 in release 2.2), the L1 square registers, rest on 20,000 random cycles, not on a proof. In release 1.2 the ECO's ``equiv`` compared its netlist with a new synthesis of the patched RTL, whose structure differs everywhere, and proved the L1 square registers only with ``patience = 4``
+     - compared with ``scan_en`` and ``test_mode`` at 0 only, so the scan outputs are not compared; in ``rtl`` 20 of 24,042 compare points in release 1.1 (21 of 21,962 in release 1.0, 22 of 24,042 in release 1.2, 23 of 23,877 in release 2.2, 25 of 23,877 in release 2.3), the L1 square registers, rest on 20,000 random cycles, not on a proof. In release 1.2 the ECO's ``equiv`` compared its netlist with a new synthesis of the patched RTL, whose structure differs everywhere, and proved the L1 square registers only with ``patience = 4``
    * - ``crossings``
      - ``shift`` mode only shifts the chains and was not searched; the reset's crossing in ``shift`` is listed with a reason and not verified
    * - ``drc``
