@@ -246,3 +246,23 @@ Every run of the flow that decided something, in order. Slacks are at the slow c
      - 0 judged (227 of 276 windows in 20 draws)
      - 13,110
      - ``r23-release.rst``
+   * - r24
+     - 23abbf0, 7e4b5b6
+     - sessions on r23's databases: timing models with measured clock-to-output arcs pass the views read-back on r23's layout (worst row 1.31 ps); hold padded with ``HB4xp67`` from r23's placement, to global route with no overflow and 10,188.2 um2 of cells
+     - -4.4
+     - -6.9
+     - +10.0
+     - 0
+     - 
+     - 13,098
+     - ``r24-views-hold-cells.rst``
+   * - r25
+     - 7e4b5b6
+     - whole sign-off of both grades from a fresh clone: PASS at 941 ps with 49.08 mW and at 888 ps with 51.54 mW, 8 of 8 project steps (utilization 53.97%, views within 0.60 ps); ``--release`` PASS at 3e616a8 (release 2.3)
+     - +12.4
+     - 0
+     - +7.7
+     - 0
+     - 0 judged (227 of 276 windows in 20 draws)
+     - 13,098
+     - ``r25-release.rst``
