@@ -159,7 +159,7 @@ Continuous integration
 
 It ends with a line ``N passed, N failed``. The scan chains are stitched in the place stage, which CI does not run, so their checks run in ``make check-placed`` and in the scan flush of ``make signoff``.
 
-The times of ``.ci/run`` below were measured on a fresh clone with an empty ``build/`` and an empty home, at 8 threads unless noted. The two runs with 12 steps still carried release 1.2's ECO lane (its patched copy with its vectors, and its function check), which has since left CI. The current 10 steps took 12.1 minutes at 4 threads on a fresh clone of commit 2abfe19, beside an 8-thread release run, with all 10 passed (the flow to global placement 449 s), and 12.0 minutes at 8 threads on a fresh clone of commit 16fd016, release 2.0, on an otherwise idle machine, with all 10 passed (the flow to global placement 482 s). With the spare cells, on a fresh clone of commit 7b8d2ba at 4 threads beside the 8-thread run r20, the 10 steps took 18.0 minutes, all passed (the flow to global placement 709 s). The reset skew check makes 11 steps, which took 16.2 minutes on a fresh clone of commit aeb9ca6 at 4 threads beside the 8-thread run r23, all passed (the flow to global placement 678 s, the reset skew check 6 s, with 36 cases then), 19.1 minutes on a fresh clone of commit acf4067 at 4 threads beside another CI run, all passed (the reset skew check 12 s, with 96 cases), and 17.0 minutes on a fresh clone of commit 7e4b5b6 at 4 threads beside the 8-thread run r25, all passed (the flow to global placement 704 s).
+The times of ``.ci/run`` below were measured on a fresh clone with an empty ``build/`` and an empty home, at 8 threads unless noted. The two runs with 12 steps still carried release 1.2's ECO lane (its patched copy with its vectors, and its function check), which has since left CI. The current 10 steps took 12.1 minutes at 4 threads on a fresh clone of commit 2abfe19, beside an 8-thread release run, with all 10 passed (the flow to global placement 449 s), and 12.0 minutes at 8 threads on a fresh clone of commit 16fd016, release 2.0, on an otherwise idle machine, with all 10 passed (the flow to global placement 482 s). With the spare cells, on a fresh clone of commit 7b8d2ba at 4 threads beside the 8-thread run r20, the 10 steps took 18.0 minutes, all passed (the flow to global placement 709 s). The reset skew check makes 11 steps, which took 16.2 minutes on a fresh clone of commit aeb9ca6 at 4 threads beside the 8-thread run r23, all passed (the flow to global placement 678 s, the reset skew check 6 s, with 36 cases then), 19.1 minutes on a fresh clone of commit acf4067 at 4 threads beside another CI run, all passed (the reset skew check 12 s, with 96 cases), 17.0 minutes on a fresh clone of commit 7e4b5b6 at 4 threads beside the 8-thread run r25, all passed (the flow to global placement 704 s), and 14.5 minutes on a fresh clone of commit e3a27bc at 8 threads on an otherwise idle machine, all passed (the flow to global placement 623 s).
 
 .. list-table::
    :header-rows: 1
